@@ -1,0 +1,283 @@
+Witherod-BMRX interface
+=======================
+
+This document gives everything that you see at the block's ports, fully
+enough to verify from. The function behind it is in the Witherod-BMRX
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Width
+     - Direction
+     - Clock
+   * - west
+     - ``lane0_clk``, ``lane1_clk``, ``lane2_clk``
+     - 1
+     - in
+     - own
+   * - west
+     - ``laneN_data``
+     - 18
+     - in
+     - ``laneN_clk``
+   * - west
+     - ``laneN_valid``
+     - 1
+     - in
+     - ``laneN_clk``
+   * - north
+     - ``cfg_data``
+     - 32
+     - in
+     - ``core_clk``
+   * - north
+     - ``cfg_valid``, ``cfg_last``
+     - 1
+     - in
+     - ``core_clk``
+   * - north
+     - ``cfg_ready``
+     - 1
+     - out
+     - ``core_clk``
+   * - east
+     - ``dec_valid``, ``dec_burst_start``, ``dec_burst_end``
+     - 1
+     - out
+     - ``core_clk``
+   * - east
+     - ``dec_symbols``
+     - 18
+     - out
+     - ``core_clk``
+   * - east
+     - ``dec_reliability``
+     - 36
+     - out
+     - ``core_clk``
+   * - east
+     - ``dec_onu_id``
+     - 8
+     - out
+     - ``core_clk``
+   * - south
+     - ``core_clk``
+     - 1
+     - in
+     - own
+   * - south
+     - ``rst_core_n``, ``rst_lane0_n``, ``rst_lane1_n``, ``rst_lane2_n``
+     - 1
+     - in
+     - asynchronous, active low
+   * - south
+     - ``scan_en``
+     - 1
+     - in
+     - static in each mode
+   * - south
+     - ``scan_in``, ``scan_out``
+     - 11
+     - in, out
+     - chain c in ``core_clk`` for c < 8, else in ``lane(c-8)_clk``
+
+Every input is registered at its pins and every output comes from a flop.
+``scan_out`` is driven only once the chains are stitched in the layout.
+
+Lanes
+-----
+
+Lane N carries samples 3N to 3N+2 of each 9-sample word. Sample 3N+i is in
+bits ``6i+5 : 6i`` of ``laneN_data``, and sample 0 is the earliest. A lane
+word is taken at every rising edge of ``laneN_clk`` while ``laneN_valid`` is
+high. Data and valid are held from 200 ps before to 180 ps after the edge at
+the pins.
+
+The ADC deserializer must raise valid on all three lanes for the same word.
+After any relock or reset it must drop valid on all three lanes, keep it low
+for at least 24 lane cycles after the last lane reset ends, and raise it on
+all three for the same word. The first word after each rise carries the
+first-word flag inside the block, and alignment is taken from it, so it holds
+at any phase between the lane clocks and ``core_clk``.
+
+Configuration stream
+--------------------
+
+A word is transferred in a ``core_clk`` cycle with ``cfg_valid`` and
+``cfg_ready`` both high. ``cfg_last`` marks the last word of a packet.
+``cfg_ready`` is low while the block is in reset and while a packet that
+writes the SRAM waits for it. The first word of a packet is its header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header
+     - Field
+   * - 31:24
+     - opcode
+   * - 23:16
+     - ONU ID, where the opcode uses one
+   * - 15:0
+     - argument, where the opcode uses one
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Words
+     - Argument and following words
+     - Effect
+   * - 0x00
+     - ``NOP``
+     - 1
+     - none
+     - none
+   * - 0x01
+     - ``SET_TIME``
+     - 2
+     - word 1: time
+     - the next word read gets this time
+   * - 0x02
+     - ``BURST``
+     - 2
+     - argument: length L; word 1: start time S
+     - appends a burst-map entry for the ONU
+   * - 0x03
+     - ``WRITE_ONU``
+     - 9
+     - words 1 to 8: snapshot bits ``32(w-1)+31 : 32(w-1)`` in word w
+     - writes the ONU's snapshot, clears its histogram record, sets its
+       valid bit
+   * - 0x04
+     - ``CLEAR_ONU``
+     - 1
+     - none
+     - clears the ONU's valid bit, so it uses the default snapshot
+   * - 0x05
+     - ``SET_PARAM``
+     - 2
+     - bits 15:8: parameter number; word 1: value
+     - sets a parameter
+
+A packet with an unknown opcode, an unknown parameter number, or a
+``cfg_last`` on any other word than its last is discarded whole, up to and
+including the word with ``cfg_last``. After a core reset the parser discards
+words up to and including the next ``cfg_last``, so send a ``NOP`` first.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Width
+     - Reset value
+   * - 0
+     - ``PREAMBLE_WORDS``
+     - 16
+     - 64
+   * - 1
+     - ``STEP_PREAMBLE``
+     - 4
+     - 0
+   * - 2
+     - ``STEP_TRACK``
+     - 4
+     - 3
+   * - 3
+     - ``REL_SHIFT``
+     - 3
+     - 3
+   * - 4
+     - ``MIN_LEVEL_COUNT``
+     - 16
+     - 16
+
+A parameter takes effect within four cycles of its packet's last word. Change
+parameters only while no burst is live and no entry starts within 16 words.
+Higher value bits than the width are ignored.
+
+Decision stream
+---------------
+
+The block sends one word for every word of a burst, in order, on a stream
+with no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning while ``dec_valid`` is high
+   * - ``dec_symbols[2j+1:2j]``
+     - symbol j of the word (0 is the lowest PAM4 level)
+   * - ``dec_reliability[4j+3:4j]``
+     - reliability of symbol j
+   * - ``dec_burst_start``
+     - word 0 of the burst
+   * - ``dec_burst_end``
+     - word L-1 of the burst
+   * - ``dec_onu_id``
+     - the burst's ONU
+
+While ``dec_valid`` is low every other output is 0, except for one cycle
+after a burst is cut by a loss of alignment or a reset of a lane: that cycle
+has ``dec_burst_end`` high, ``dec_valid`` low and the burst's ``dec_onu_id``,
+and tells the framer that the burst ended early. A core reset cuts a burst
+with no such cycle. Nine symbols leave the block in every cycle of a burst
+once it has started, so the sustained rate is nine symbols per cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``WRITE_ONU`` or ``CLEAR_ONU`` of ONU X before X's next entry is
+       prefetched
+     - the burst uses the written entry or the default
+   * - the same, after the prefetch and before the burst starts
+     - the staging registers are updated, and the burst uses the new entry
+   * - the same, while a burst of X is live
+     - the burst runs on with its own state and is not stored
+   * - the same, while a store of X waits to be written
+     - the store is cancelled
+   * - two entries of ONU X back to back
+     - the second burst keeps the live state when the first qualifies and
+       was not marked, and loads the entry otherwise
+   * - a ``WRITE_ONU`` while the SRAM is busy
+     - ``cfg_ready`` falls until the SRAM is free, at most four cycles
+   * - a ``BURST`` entry with L below 16, or finding 16 entries waiting
+     - dropped on arrival
+   * - an entry whose start is less than 16 words ahead of the word time, or
+       inside the running burst, when it becomes the next entry
+     - dropped
+   * - a loss of alignment or a lane reset in a burst
+     - the burst is cut (see above) and not stored
+   * - a core reset in a packet
+     - the packet is lost, and words are discarded up to the next
+       ``cfg_last``
+
+When a write and a burst boundary fall in the same few cycles, the write
+takes effect for the burst if it completed 16 words before the burst's start,
+and not at all for it if it completed after the start. In between the order is
+free.
+
+Resets
+------
+
+Each reset must be held low for at least 8 cycles of ``core_clk`` and of
+every lane clock. A port accepts nothing while its domain is in reset:
+``cfg_ready`` falls in the same cycle as ``rst_core_n``, and lane words are
+dropped while the lane or the core is in reset. What each reset alone does is
+in the specification's section on resets.

@@ -1,0 +1,614 @@
+Witherod-BMRX specification
+===========================
+
+Witherod-BMRX is the PAM4 burst-mode upstream receiver equalizer of one PON
+port of a 25G-class OLT. It takes nine 6-bit ADC samples per core cycle on
+three source-synchronous lanes, equalizes them with a Volterra kernel that a
+delayed-LMS loop adapts, slices them into PAM4 symbols and hands the decisions
+to the framer. Per-ONU state is kept in SRAM between bursts, so each burst of an
+ONU starts from what its previous good burst learned.
+
+The block is one flat level in ASAP7 at 1.3824 GHz (period 723.38 ps). This
+document is the plan of record: function, number formats, timing of the loop,
+clocks, resets, floorplan and budgets. The ports, packets and what you see at
+them are in the interface specification (Witherod-BMRX interface). The
+bit-exact reference model (``model/bmrx_model.py``) implements this document,
+and where the two disagree the document is corrected first.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Lane capture (x3)
+     - ``lane_capture``
+     - 19-flop capture register at the pins, 8-entry FIFO of 18 data bits and
+       a first-word flag, Gray write pointer, write-side arming
+   * - Lane alignment
+     - ``lane_align``
+     - FIFO read side, pointer synchronizers, alignment state, FIFO output
+       register (stage 0) and the signed word register (stage 1)
+   * - Burst controller
+     - ``burst_ctrl``
+     - configuration parser and skid buffer, parameters, word time, 16-entry
+       burst-map queue, ONU valid bits, staging and store registers, SRAM
+       sequencing, word tags
+   * - Preamble statistics
+     - ``preamble_stats``
+     - live 64-bin histogram, stored counts, level engine, slicer parameters
+   * - Volterra equalizer (x9)
+     - ``volterra_slice``
+     - sample window, pair products, Booth recoding, partial products, output
+       sum, coefficient copies, gradient products
+   * - Slicer (x9)
+     - ``slicer``
+     - final add, decision, error, reliability
+   * - Delayed-LMS hub
+     - ``dlms_hub``
+     - nine-input spine sum, coefficient accumulators with saturation, master
+       load and store capture
+   * - Output
+     - ``decision_out``
+     - east-edge output register
+
+The wrappers are ``sram_256x64`` (around ``fakeram_256x64``), ``clock_gate``
+(the ASAP7 ICG with test enable), ``sync_2ff`` and ``reset_sync``.
+
+Sizing parameter
+----------------
+
+``KERNEL_SPAN`` (K) is the number of linear taps, one of them a precursor.
+The kernel has K linear coefficients and K-1 second-order coefficients. K is 5
+in the plan and may be set from 3 to 6. Every other size follows from K.
+
+Number formats
+--------------
+
+All values are two's complement unless stated. ``>>>`` is an arithmetic shift
+right (floor), and ``satN(v)`` clamps ``v`` to the range of an N-bit signed
+number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - ADC code ``a``
+     - 6-bit unsigned
+     - as received
+   * - Sample ``x``
+     - 6-bit signed integer
+     - ``x = a - 32``, the MSB of the code inverted
+   * - Pair term ``p(i)``
+     - 7-bit signed integer
+     - ``p(i) = (x(i) * x(i-1)) >>> 5``, range -31 to 32
+   * - Coefficient ``h_k``, ``q_k``
+     - 16-bit signed, 14 fraction bits
+     - 1.0 is ``0x4000``
+   * - Accumulator
+     - 24-bit signed, 22 fraction bits
+     - coefficient is bits 23:8
+   * - Output sum ``y``
+     - 26-bit signed, 14 fraction bits
+     - exact, never overflows
+   * - Slicer values ``z``, ``m_i``, ``o``, ``t_i``, ``th_i``
+     - signed, 4 fraction bits (Q4)
+     - one sample step is 16
+   * - Error ``e``
+     - 9-bit signed, Q4
+     - saturated
+   * - Reliability
+     - 4-bit unsigned
+     - saturated at 15
+
+Equalizer
+---------
+
+Samples are numbered along the aligned stream, so ``x(9n + j)`` is sample j
+of word n. For output j of a word, ``x(j+1)`` is the precursor and ``x(j)`` the
+cursor. The output sum is exact:
+
+.. code-block:: text
+
+   y_j = sum_{k=0}^{K-1} h_k * x(j+1-k)  +  sum_{k=0}^{K-2} q_k * p(j+1-k)
+
+Output 8 of word n needs ``x(9n+9)``, which is sample 0 of word n+1. Output 0
+needs samples 5 to 8 of word n-1 (K = 5). When no word is read in the cycle
+after word n, ``x(9n+9)`` is taken as 0. On the first word after alignment is
+gained, the samples of the previous word are taken as 0.
+
+Slicer
+------
+
+The slicer works in Q4. The offset ``o`` is removed, the result is saturated,
+and the decision ``d`` counts the thresholds that it reaches:
+
+.. code-block:: text
+
+   z   = sat12((y - (o << 10)) >>> 10)
+   d   = (z >= th_0) + (z >= th_1) + (z >= th_2)          (0 to 3)
+   e   = sat9(z - t_d)
+   rel = min(15, min_i |z - th_i| >>> REL_SHIFT)
+
+``d`` is the 2-bit symbol, 0 for the lowest level. The reliability is the
+distance to the nearest threshold, in steps of ``2^REL_SHIFT / 16`` sample.
+
+Delayed-LMS update
+------------------
+
+Each coefficient has a regressor per output: ``x(j+1-k)`` for ``h_k`` and
+``p(j+1-k)`` for ``q_k``. With the step shift ``s`` of the word, the gradient
+and the update are:
+
+.. code-block:: text
+
+   g_c  = sum_{j=0}^{8} ((e_j * r_{j,c}) >>> s)
+   acc_c <- sat24(acc_c - g_c)
+
+Each product is shifted before the sum. ``s`` is ``STEP_PREAMBLE`` for words of
+the preamble and ``STEP_TRACK`` after it. A clamp in ``sat24`` sets the burst's
+saturation flag. Only words of a burst make an update. Loading a coefficient
+sets ``acc = coefficient << 8``.
+
+Loop delay
+~~~~~~~~~~
+
+Word n moves through one stage each cycle. The stage-c register of word n is
+written at the end of cycle n + c, with cycle n the one in which word n enters
+the FIFO output register (stage 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register written at its end
+   * - 0
+     - FIFO output register (``lane_align``)
+   * - 1
+     - word n with the previous word's tail, samples made signed (``lane_align``)
+   * - 2
+     - slice window, pair products and Booth recoding, one copy per slice;
+       sample 0 of word n+1 comes from the stage-0 register
+   * - 3
+     - partial products and first half of the reduction, from the coefficient
+       copies
+   * - 4
+     - output sum in carry-save form, with the offset folded in
+   * - 5
+     - final add, decision, error and reliability (``slicer``)
+   * - 6
+     - per-slice gradient products, shifted by ``s``
+   * - 7
+     - nine-input spine sum in carry-save form, at the hub
+   * - 8
+     - accumulate with saturation (one cycle)
+   * - 9
+     - coefficient copies in the slices (broadcast register)
+
+The error of word n reaches the slice copies at the end of cycle n + 9, within
+the bound of 10 cycles from the FIFO output. The copies of cycle n + 9 are
+first read by the word that computes stage 3 in cycle n + 10, which is word
+n + 7. The model states this as ``LOOP_CYCLES = 9`` (checked against the bound
+of 10) and ``LOOP_WORDS = LOOP_CYCLES - 2 = 7``:
+
+   Word m of a burst uses the burst's initial coefficients plus the updates of
+   the words n of the same burst with ``n <= m - 7``.
+
+Burst map and time
+------------------
+
+The word time is a 32-bit count that advances by one with every word that the
+aligned core reads, and holds while the core is unaligned. A ``SET_TIME``
+packet sets the time of the next word read. A burst-map entry gives the ONU,
+the start time S and the length L in words. The word whose time is S is word 0
+of the burst, and the burst ends with word L - 1. Words outside a burst are
+read and discarded, and the loop holds between bursts.
+
+The first ``PREAMBLE_WORDS`` (P) words of a burst are its preamble. In the
+preamble the histogram counts the raw samples, the level engine refines the
+level means, and the loop adapts with ``STEP_PREAMBLE``. From word P on, the
+means, offset and thresholds are frozen and the loop continues with
+``STEP_TRACK``. The error is always decision-directed, against the target of
+the decided level.
+
+Entries are taken in the order they arrive. The entry that follows the
+running burst is the next entry. When an entry becomes the next entry, it is
+dropped if its start is earlier than the word time plus 16 (``MIN_LEAD``), or
+earlier than the end of the running burst. An entry with L below 16
+(``MIN_BURST``) is dropped on arrival, as is an entry that finds 16 entries
+waiting. A dropped entry produces no output.
+
+Statistics
+----------
+
+Histogram
+~~~~~~~~~
+
+The live histogram has 64 bins of 16-bit counts (saturating), one for each
+ADC code. Each preamble word adds its nine raw codes. Beside it the stored
+counts ``old_b`` (8 bits) of the ONU are held, loaded with the snapshot. The
+engine weighs bin b with ``w_b = live_b + old_b``.
+
+Level engine
+~~~~~~~~~~~~
+
+The engine runs passes in the preamble. Pass k (k = 1, 2, ...) starts at word
+index ``i0 = 16k`` and runs only if ``i0 + 16 <= P``. It reads the bins in four
+groups of 16 (bins 16c to 16c+15 in group c), and group c is read with the
+counts of all preamble words of index below ``i0 + c``. The region of bin b,
+with ``v_b = 16 * (b - 32)``, is the number of boundaries
+``R_i = (m_{i-1} + m_i) >>> 1`` (i = 1, 2, 3) with ``v_b >= R_i``, using the
+means in force. For each region i the pass sums:
+
+.. code-block:: text
+
+   W_i = sum w_b        S_i = sum w_b * (b - 32)        L_i = sum live_b
+
+and then computes the new values. A region with ``W_i = 0`` keeps its mean.
+Division truncates toward zero.
+
+.. code-block:: text
+
+   m_i  = sign(S_i) * ((|S_i| * 16) div W_i)
+   o    = (m_0 + m_1 + m_2 + m_3) >>> 2
+   t_i  = sat10(m_i - o)
+   th_i = (t_i + t_{i+1}) >>> 1                             (i = 0, 1, 2)
+
+The new set applies from word ``i0 + 16`` on, both to the slicer and to the
+regions of the next pass. ``L_i`` of the last pass is kept for the store
+decision.
+
+Point of use
+~~~~~~~~~~~~
+
+Every word uses the state of its own burst and its own word index at every
+stage: the coefficients at stage 3, the offset at stage 4, and the targets,
+thresholds and shifts at stages 5 and 6. So at a boundary with no gap, the last
+words of one burst are sliced with that burst's values while the first words
+of the next already use the new kernel.
+
+Per-ONU state
+-------------
+
+Snapshot
+~~~~~~~~
+
+The snapshot is 256 bits in four macros (``u_snap0`` holds bits 63:0, up to
+``u_snap3`` for bits 255:192).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``16k+15 : 16k`` (k = 0 to 5)
+     - ``h_k``, slots K to 5 zero
+   * - ``16(6+k)+15 : 16(6+k)`` (k = 0 to 4)
+     - ``q_k``, slots K-1 to 4 zero
+   * - 185:176, 195:186, 205:196, 215:206
+     - level means ``m_0`` to ``m_3`` (10-bit Q4)
+   * - 225:216
+     - offset ``o`` (10-bit Q4)
+   * - 235:226, 245:236, 255:246
+     - thresholds ``th_0`` to ``th_2`` (10-bit Q4)
+
+The targets are not stored. After a load they are ``t_i = sat10(m_i - o)``.
+An ONU whose valid bit is clear uses the default snapshot: ``h_1 = 0x4000``,
+every other coefficient zero, means -288, -96, 96 and 288, offset 0,
+thresholds -192, 0 and 192, and stored counts of zero.
+
+Histogram record
+~~~~~~~~~~~~~~~~
+
+The record is 64 stored counts of 8 bits, bin b in bits ``8b+7 : 8b``, in
+eight macros (``u_hist0`` holds bins 0 to 7). A store writes, for every bin:
+
+.. code-block:: text
+
+   new_b = min(255, (old_b >> 1) + (live_b >> 2))
+
+Burst boundary
+~~~~~~~~~~~~~~
+
+The next entry's snapshot and record are prefetched into staging registers
+while the running burst goes on. When the next burst starts (word N), in one
+cycle, the state of the live burst (master coefficients, means, offset,
+thresholds, stored and live counts, flags) moves into the store register and
+the staging registers move into the loop and the statistics. The live state
+is instead kept, and the staging discarded, when the new burst is of the same
+ONU and the ending burst qualifies for storage and has not been marked by a
+configuration write.
+
+Gradients of the old burst that have not reached the accumulators when the
+new master is loaded are dropped. The stored coefficients therefore hold the
+updates of the old burst's words n with ``n <= N - 8``. A burst's state is
+stored only when the next burst starts.
+
+A burst qualifies for storage when all of these hold:
+
+- alignment held from its first word to its last,
+- it reached word P, and at least one engine pass ran,
+- ``L_i >= MIN_LEVEL_COUNT`` for all four regions in the last pass,
+- no accumulator clamped while the burst was live,
+- no configuration write or clear named its ONU while it was live.
+
+A qualifying burst's store is written during the next burst, ahead of the
+next prefetch, and sets the ONU's valid bit. Otherwise the ONU's entry and
+valid bit stay as they were.
+
+Configuration against bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write or clear of ONU X wins over every burst of X:
+
+- it marks the live burst of X, if there is one, so that it is not stored,
+- it cancels a store of X that is waiting,
+- it updates the staging registers if X is staged, and a prefetch of X that
+  is issued later reads the new entry.
+
+Every burst of X that starts after the write has completed uses the written
+entry, or the default for a clear.
+
+Lane capture and alignment
+--------------------------
+
+Each lane's pins are captured on its own clock. After the lane's reset ends,
+the write side ignores valid for 16 lane cycles (``LANE_IGNORE``). It then
+waits until valid is sampled low, and writes from the next rise of valid on.
+The first word written after each rise carries the first-word flag. Words are
+written while valid is high.
+
+The core compares each synchronized write pointer with its read pointer
+(``fill``, 0 to 8). While unaligned it discards every unflagged head word. It
+starts reading when the heads of all three lanes are flagged and every fill
+is at least 2, so each lane keeps one word of reserve against the
+synchronizer's sampling uncertainty. A lane whose fill reaches 7 while the
+core waits discards its flagged head. Once aligned, the core reads one word
+from every lane each cycle. It loses alignment when a lane is empty at a read
+(underflow), when a fill exceeds 7 (overflow), when the three heads read
+together do not agree on the flag, or when any reset is asserted. While
+unaligned, no words are read, ``dec_valid`` stays low, a burst in progress is
+cut and not stored, and the core realigns at the next rise of valid that all
+three lanes see after the ignore period.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 723.38 ps (func), 10 ns (shift)
+     - all core logic and the SRAMs
+   * - ``lane0_clk`` to ``lane2_clk``
+     - 723.38 ps (func), 10 ns (shift)
+     - the lane's capture register, FIFO storage, write pointer and reset
+       synchronizer
+
+The four clocks are mutually asynchronous in both modes. Uncertainty is 22 ps
+for setup and 8 ps for hold, with 5% on-chip variation on cells and nets.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+     - Bound
+   * - Gray write pointer (4 bits)
+     - ``core_clk``
+     - ``sync_2ff``
+     - ``set_max_delay -ignore_clock_latency`` of one period
+   * - FIFO words
+     - ``core_clk``
+     - qualified by the synchronized pointer
+     - the same
+   * - Resets
+     - each domain
+     - ``reset_sync``
+     - asynchronous assertion
+
+Gray coding holds the pointer bus to one changing bit per lane cycle, so a
+bound of one core period keeps the bits' skew below one sampling window.
+
+Resets
+------
+
+All resets are active low and asserted asynchronously. Each feeds a
+``reset_sync`` in its own domain, and each ``rst_laneN_n`` also feeds one in
+``core_clk`` that holds lane N's read side and pointer synchronizers. The
+``reset_sync`` flops are the only flops with an asynchronous reset. Every other
+flop resets synchronously from its domain's synchronized reset. Each reset
+must be held for at least 8 cycles of every clock that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What a reset of this domain alone does
+   * - ``rst_core_n``
+     - ``cfg_ready`` falls at once. The parser, the queue, the parameters, the
+       word time, the ONU valid bits and all core state are cleared. The read
+       pointers take the synchronized write pointers, so every FIFO reads
+       empty, and the core is unaligned. After the reset the parser discards
+       words up to and including the next ``cfg_last``. SRAM contents are kept
+       but unused until stored or written, since every valid bit is clear.
+   * - ``rst_laneN_n``
+     - Lane N's write side and its read side in the core are cleared, and the
+       core is unaligned. The other lanes and the core state are kept. A burst
+       in progress is cut. Lane N ignores valid for ``LANE_IGNORE`` cycles
+       after its reset, then waits for valid low and a rise.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, long side east-west. The planning
+figures are about 16,000 um2 of cells and 8,430 um2 of macros at 62%
+utilization (cells and macros over core), which gives a core of about 245 by
+163 um. The outline is measured after the first synthesis and fixed at RTL
+freeze. The 12 macros (16.72 by 42 um) stand in one row along the north edge,
+upright (R0 or MY), in six mirrored pairs whose pin edges face a 6 um
+channel. The row is 12 x 16.72 + 6 x 6 = 236.6 um wide. From west to east the
+pairs are histogram 0-1, 2-3, 4-5, 6-7, then snapshot 0-1 and 2-3. If the
+measured core is narrower than the row plus 8 um, the snapshot pairs stack at
+the east end instead.
+
+The lane captures stand at the west edge below the macro row, lane 0
+northmost, each around its clock pin. ``lane_align`` is east of them,
+``preamble_stats`` under the histogram macros, ``burst_ctrl`` under the
+snapshot macros, the nine slices in a 3 by 3 array in the center and south
+with ``dlms_hub`` at the center, and ``decision_out`` in a column at the east
+edge. The southwest corner below lane 2 is left free for the core clock
+trunk.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. A trunk runs east and north to a
+root at the hub, clear of the lane capture strip. The tree reaches the slices,
+the statistics, the controller and the SRAM clock pins, which hang on the
+register tree. The estimate at SS is 70 ps of trunk, 200 ps of tree and 30 ps
+for one clock-gate level, 300 ps against the 380 ps limit, with skew at most
+60 ps. The ``dec_*`` and ``cfg_ready`` flops are clocked ahead of every clock
+gate. Each lane clock has its own small tree inside its capture region, with
+at most 60 ps of skew over the lane's 19 capture flops.
+
+Lane pin window
+~~~~~~~~~~~~~~~
+
+Lane data is valid from 200 ps before to 180 ps after each rising lane-clock
+edge at the pins. With the lane clock's insertion ``I`` and the pin-to-flop
+data delay ``D``, the capture flop's setup slack is ``200 - (I - D) - setup``
+and its hold slack ``180 + (I - D) - hold``, less the uncertainty. So the
+capture holds while ``I - D`` lies between about -150 and +140 ps at both
+corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, because the
+framer and the MAC sit on the chip's balanced tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside the block (func)
+   * - ``cfg_*`` inputs
+     - 390 ps
+     - 333 ps less uncertainty to the first flop
+   * - ``cfg_ready``
+     - 390 ps
+     - 333 ps from the flop
+   * - ``dec_*`` outputs
+     - 290 ps
+     - 433 ps from the flop
+   * - lane inputs
+     - window of -200 to +180 ps at the pin
+     - see above
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails, M5 and M6 the stock-pitch straps, and M8
+and M9 the block's own straps, with the block pins on M9. Signals use M1 to
+M7. The static IR drop must stay within 3% of the supply per rail (21 mV at
+0.7 V), with 3 mW per SRAM macro added to the workload's power.
+
+Test
+----
+
+Every flop except the reset synchronizers and the two stages of each
+``sync_2ff`` becomes a scan flop. There are 11 chains, ``scan_in[c]`` to
+``scan_out[c]``: chains 0 to 7 in ``core_clk`` and chain 8 + N in lane N's
+domain. No chain crosses a domain or ends on a synchronizer stage. They are
+stitched by location after the first global placement. ``scan_en`` drives
+every scan enable and the test enable of every ``clock_gate``. Clock gates
+cover the slices and the hub between bursts, the histogram bins outside the
+preamble, and the staging and store registers.
+
+Unit boundaries
+---------------
+
+The units meet at the stages of the loop table. A value that a unit reads
+"at stage s" is the one that it uses in the cycle in which a word's stage-s
+register is computed, and the unit that drives it presents the value for that
+word in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Stage and meaning
+   * - word window (14 signed samples: 5 of the previous word, then 9)
+     - ``lane_align``
+     - slices
+     - stage 1 register
+   * - precursor (sample 0 of the stage-0 word, 0 if none)
+     - ``lane_align``
+     - slice 8
+     - stage 0 register
+   * - word read, aligned, alignment lost
+     - ``lane_align``
+     - ``burst_ctrl``
+     - stage 0
+   * - tags: burst word, first, last, preamble, index, burst parity, ONU,
+       cut marker
+     - ``burst_ctrl``
+     - slices, hub, statistics, output
+     - stage 1 register; each unit delays what it needs
+   * - master swap (load or keep), new coefficients, new parity
+     - ``burst_ctrl``
+     - hub
+     - in the cycle that writes word N's stage 1 (cycle N+1), so the new
+       master is written at its end
+   * - master coefficients
+     - hub
+     - slices
+     - written into the copies every enabled cycle
+   * - offset
+     - statistics
+     - slices
+     - at stage 4
+   * - targets and thresholds
+     - statistics
+     - slicers
+     - at stage 5
+   * - ``REL_SHIFT``, ``STEP_PREAMBLE``, ``STEP_TRACK``
+     - ``burst_ctrl``
+     - slicers, slices
+     - parameters, static within a burst
+   * - gradient products (one per coefficient slot)
+     - slices
+     - hub
+     - stage 6 register
+   * - decisions and reliabilities
+     - slicers
+     - ``decision_out``
+     - stage 5 register; the east-edge register is stage 6
+   * - saturation flag, master for the store
+     - hub
+     - ``burst_ctrl``
+     - read in cycle N+1, with the swap
+   * - staged statistics (means, offset, thresholds, stored counts)
+     - ``burst_ctrl``
+     - statistics
+     - loaded with the swap, so word N uses them at stages 4 and 5
+   * - level counts, pass done, live and stored counts for the store
+     - statistics
+     - ``burst_ctrl``
+     - read in cycle N+1, with the swap
