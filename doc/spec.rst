@@ -214,14 +214,17 @@ preamble the histogram counts the raw samples, the level engine refines the
 level means, and the loop adapts with ``STEP_PREAMBLE``. From word P on, the
 means, offset and thresholds are frozen and the loop continues with
 ``STEP_TRACK``. The error is always decision-directed, against the target of
-the decided level.
+the decided level. Each burst takes the five parameters in force at its word
+0, and its store decision uses its own ``MIN_LEVEL_COUNT``.
 
 Entries are taken in the order they arrive. The entry that follows the
 running burst is the next entry. When an entry becomes the next entry, it is
 dropped if its start is earlier than the word time plus 16 (``MIN_LEAD``), or
-earlier than the end of the running burst. An entry with L below 16
-(``MIN_BURST``) is dropped on arrival, as is an entry that finds 16 entries
-waiting. A dropped entry produces no output.
+earlier than the end of the running burst. The next entry is also dropped
+when a word later than its start is read before it has started, which can
+happen only after ``SET_TIME`` or a loss of alignment. An entry with L below
+16 (``MIN_BURST``) is dropped on arrival, as is an entry that finds 16 entries
+waiting, the next entry included. A dropped entry produces no output.
 
 Statistics
 ----------
@@ -322,7 +325,10 @@ thresholds, stored and live counts, flags) moves into the store register and
 the staging registers move into the loop and the statistics. The live state
 is instead kept, and the staging discarded, when the new burst is of the same
 ONU and the ending burst qualifies for storage and has not been marked by a
-configuration write.
+configuration write. A kept burst is still stored like any other. Its
+accumulators keep all 24 bits, its stored counts become the record that the
+store writes (``new_b``), and its live counts restart at zero, exactly as if
+the store had been written and read back.
 
 Gradients of the old burst that have not reached the accumulators when the
 new master is loaded are dropped. The stored coefficients therefore hold the
@@ -332,7 +338,8 @@ stored only when the next burst starts.
 A burst qualifies for storage when all of these hold:
 
 - alignment held from its first word to its last,
-- it reached word P, and at least one engine pass ran,
+- its length L is greater than P, it reached word P, and at least one
+  engine pass ran,
 - ``L_i >= MIN_LEVEL_COUNT`` for all four regions in the last pass,
 - no accumulator clamped while the burst was live,
 - no configuration write or clear named its ONU while it was live.

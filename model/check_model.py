@@ -1,0 +1,103 @@
+# Reference model self-check
+
+import argparse
+import os
+import sys
+
+# Keep the source folder free of bytecode
+sys.dont_write_bytecode = True
+
+import bmrx_model
+from bmrx_model import (KERNEL_SPAN, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, BlockModel, default_snapshot,
+                        divide_toward_zero, pack_snapshot, sat, symbol_error_rate, unpack_snapshot,
+                        update_record)
+import make_cases
+
+RATE_LIMIT = 1e-3
+
+failures = []
+
+
+def check(condition, message):
+    print(f"{'ok  ' if condition else 'FAIL'} {message}", flush=True)
+    if not condition:
+        failures.append(message)
+
+
+def check_constants():
+    check(LOOP_CYCLES <= LOOP_BOUND, f"LOOP_CYCLES = {LOOP_CYCLES} is within the bound of {LOOP_BOUND}")
+    check(LOOP_WORDS == LOOP_CYCLES - 2 == 7, f"LOOP_WORDS = {LOOP_WORDS}")
+    check(3 <= KERNEL_SPAN <= 6, f"KERNEL_SPAN = {KERNEL_SPAN}")
+
+
+def check_arithmetic():
+    check(sat(1 << 23, 24) == (1 << 23) - 1 and sat(-(1 << 23) - 1, 24) == -(1 << 23), "sat24 clamps both ways")
+    check(-7 >> 1 == -4, ">>> floors negative values")
+    check(divide_toward_zero(-7 * 16, 3) == -37 and divide_toward_zero(7 * 16, 3) == 37,
+          "division truncates toward zero")
+    check(update_record([255, 3], [0xFFFF, 7]) == [255, 2], "record update saturates at 255")
+    for span in range(3, 7):
+        snapshot = default_snapshot(span)
+        snapshot.means = [-512, -1, 0, 511]
+        snapshot.thresholds = [-300, 5, 300]
+        snapshot.offset = -17
+        again = unpack_snapshot(pack_snapshot(snapshot), span)
+        same = (again.h, again.q, again.means, again.offset, again.thresholds) == (
+            snapshot.h, snapshot.q, snapshot.means, snapshot.offset, snapshot.thresholds)
+        check(same, f"snapshot packs and unpacks at KERNEL_SPAN {span}")
+
+
+def check_case_files(model_options):
+    for case_function in make_cases.CASES:
+        case, _, expected = make_cases.build(case_function, model_options)
+        texts = make_cases.file_texts(case, expected)
+        for name, text in texts.items():
+            path = os.path.join(make_cases.CASE_FOLDER, name)
+            if not os.path.exists(path):
+                check(False, f"{name} exists")
+                continue
+            with open(path) as handle:
+                check(handle.read() == text, f"{name} matches the model")
+
+
+def check_rate(model_options):
+    _, _, expected = make_cases.build(make_cases.case_workload, model_options)
+    errors, symbols = symbol_error_rate(expected)
+    check(symbols > 20000, f"workload counts {symbols} symbols after convergence")
+    rate = errors / symbols if symbols else 1.0
+    check(rate < RATE_LIMIT, f"workload symbol error rate {errors}/{symbols} = {rate:.2e} is below {RATE_LIMIT:.0e}")
+
+
+def check_wrong_settings():
+    _, _, reference = make_cases.build(make_cases.case_workload)
+    for options in ({"loop_words": LOOP_WORDS + 1}, {"loop_words": LOOP_WORDS - 1}, {"kernel_span": KERNEL_SPAN - 1}):
+        _, _, expected = make_cases.build(make_cases.case_workload, options)
+        check(expected != reference, f"a model with {options} gives another workload stream")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--loop-words", type=int, default=LOOP_WORDS)
+    parser.add_argument("--kernel-span", type=int, default=KERNEL_SPAN)
+    arguments = parser.parse_args()
+    model_options = {"loop_words": arguments.loop_words, "kernel_span": arguments.kernel_span}
+
+    print("checking constants and arithmetic", flush=True)
+    check_constants()
+    check_arithmetic()
+    print(f"checking the case files against the model {model_options}", flush=True)
+    check_case_files(model_options)
+    print("checking the symbol error rate", flush=True)
+    check_rate(model_options)
+    print("checking that wrong settings change the stream", flush=True)
+    check_wrong_settings()
+
+    if failures:
+        print(f"MODEL CHECK FAIL: {len(failures)} failed", flush=True)
+        return 1
+    print("MODEL CHECK PASS", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
