@@ -101,8 +101,10 @@ the pins.
 
 The ADC deserializer must raise valid on all three lanes for the same word.
 After any relock or reset it must drop valid on all three lanes, keep it low
-for at least 24 lane cycles after the last lane reset ends, and raise it on
-all three for the same word. The first word after each rise carries the
+for at least 24 lane cycles (and for 24 lane cycles after the last lane reset
+ends), and raise it on all three for the same word. A shorter gap of valid is
+not allowed, because the lane FIFOs' reserve can hide it, so whether it cuts
+the burst depends on the clock phases. The first word after each rise carries the
 first-word flag inside the block, and alignment is taken from it, so it holds
 at any phase between the lane clocks and ``core_clk``.
 

@@ -1,0 +1,108 @@
+{
+  "top": "bmrx",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane_capture.sv",
+    "rtl/lane_align.sv",
+    "rtl/slicer.sv",
+    "rtl/volterra_slice.sv",
+    "rtl/dlms_hub.sv",
+    "rtl/preamble_stats.sv",
+    "rtl/burst_ctrl.sv",
+    "rtl/decision_out.sv",
+    "rtl/bmrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.72338,
+      "target_ns": 0.72338
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 0.72338,
+      "target_ns": 0.72338
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 0.72338,
+      "target_ns": 0.72338
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 0.72338,
+      "target_ns": 0.72338
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_lane0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lane1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lane2_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bmrx_tb",
+    "files": [
+      "tb/bmrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=config_race",
+      "+test=map_errors",
+      "+test=saturation",
+      "+test=resets +reset_shift=0.2 +lane_phase0=100 +lane_phase1=340 +lane_phase2=610",
+      "+test=resets +reset_shift=0.55 +lane_phase0=500 +lane_phase1=20 +lane_phase2=260",
+      "+test=resets +reset_shift=0.85 +seed=7",
+      "+test=phases +lane_phase0=0 +lane_phase1=241 +lane_phase2=482",
+      "+test=phases +lane_phase0=700 +lane_phase1=360 +lane_phase2=15",
+      "+test=phases +seed=11",
+      "+test=stats"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bmrx_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bmrx/config.mk",
+    "sdc": [
+      "constraints/bmrx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
