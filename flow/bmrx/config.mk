@@ -1,0 +1,67 @@
+# BMRX flow settings
+
+# Design
+export DESIGN_NAME = bmrx
+export RESULTS_DIR ?= build/bmrx
+export NUM_CORES = 8
+export SDC_FILE = constraints/bmrx_func.sdc
+
+# Platform
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+library_groups = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+slow_libraries = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(1),$(library_groups)))
+
+# Slow corner, LVT first: the first threshold gives the flops and clock buffers.
+export SLOW_LIB_FILES = $(call slow_libraries,LVT) $(call slow_libraries,RVT) $(call slow_libraries,SLVT) $(LIB_DIR)/fakeram_256x64.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Synthesis
+# Flops without a scan twin (DFFHQx4, DFFLQx4) and latches stay out, as do the
+# platform's small drive strengths and the scan flops, which come in after the floorplan.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+
+# Floorplan
+export CORE_UTILIZATION = 62
+# North-south over east-west, so that the long side runs east-west at 3:2
+export CORE_ASPECT_RATIO = 0.6667
+
+# Outline measured on the first synthesis of the full RTL: 16,563 um2 of
+# cells and 8,427 um2 of macros at 62% and 3:2. It clears the macro row plus
+# 8 um (244.64 um), so the twelve macros stand in one row.
+export CORE_WIDTH ?= 245.538
+export CORE_HEIGHT ?= 164.160
+export CORE_MARGIN = 2.16
+export MACRO_NAME = fakeram_256x64
+export MACRO_CHANNEL = 6
+export MACRO_EDGE_GAP = 8
+export MACRO_TRACK_PITCH = 0.048
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export PLACE_SITE = asap7sc7p5t
+
+# Taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# Scan
+export SCAN_PLAIN_FLOP = DFFHQN
+export SCAN_FLOP = SDFH
+export SCAN_CORE_CHAINS = 8
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.70
+export PLACE_SEED = 1
+export REGION_DENSITY = 0.5
+export LANE_REGION_WIDTH = 12
+export OUT_REGION_WIDTH = 10

@@ -1,0 +1,58 @@
+# Witherod-BMRX sign-off, as implemented
+
+include = "signoff/bmrx.limits.toml"
+design = "design.json"
+
+# Functional mode at 1.3824 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/bmrx_func.sdc"]
+
+# Scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/bmrx_shift.sdc"]
+
+[files]
+synth = "build/bmrx/synth.v"
+def = "build/bmrx/final.def"
+gds = "build/bmrx/final.gds"
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Gray write pointers into the pointer synchronizers of lane_align
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.write_pointer_gray", "u_lane1.write_pointer_gray", "u_lane2.write_pointer_gray"]
+reason = "Gray write pointer of each lane, one bit changes per lane cycle, taken by a sync_2ff in core_clk"
+
+# FIFO words read under the synchronized pointers
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.fifo_entries", "u_lane1.fifo_entries", "u_lane2.fifo_entries"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and stay still until overwritten"
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a reset_sync in every domain that it clears"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are no scan flops, so shift keeps the functional reset paths"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[power]
+workload = "test=workload"
