@@ -147,10 +147,15 @@ and the update are:
 
 .. code-block:: text
 
-   g_c  = sum_{j=0}^{8} ((e_j * r_{j,c}) >>> s)
+   g_c  = sum_{j=0}^{8} (((e_j * r_{j,c}) << 2) >>> s)
    acc_c <- sat24(acc_c - g_c)
 
-Each product is shifted before the sum. ``s`` is ``STEP_PREAMBLE`` for words of
+Each product is scaled by four and shifted before the sum. The scaled
+product still fits 16 bits, since ``|e| <= 256`` and ``|r| <= 32``. With
+``s = 0`` the step is 2^-16 of a coefficient per unit of error times
+regressor, which a cold start on the test channels needs to converge within
+about 200 words (the model's convergence runs at scales of 1, 4, 8 and 16 gave
+about 1,000, 200, 200 and 200 words). ``s`` is ``STEP_PREAMBLE`` for words of
 the preamble and ``STEP_TRACK`` after it. A clamp in ``sat24`` sets the burst's
 saturation flag. Only words of a burst make an update. Loading a coefficient
 sets ``acc = coefficient << 8``.

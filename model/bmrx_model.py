@@ -2,12 +2,15 @@
 
 import sys
 
-KERNEL_SPAN = 5
+KERNEL_SPAN = 3
 LOOP_BOUND = 10
 LOOP_CYCLES = 9
 LOOP_WORDS = LOOP_CYCLES - 2
 
 MIN_LEAD = 16
+
+# Each error product is scaled by four before the step shift, and still fits 16 bits.
+GRADIENT_GAIN = 2
 MIN_BURST = 16
 QUEUE_DEPTH = 16
 LANE_IGNORE = 16
@@ -492,7 +495,7 @@ class BlockModel:
 
     def gradient(self, errors, regressors, shift):
         count = len(regressors[0])
-        return [sum((errors[j] * regressors[j][c]) >> shift for j in range(9)) for c in range(count)]
+        return [sum(((errors[j] * regressors[j][c]) << GRADIENT_GAIN) >> shift for j in range(9)) for c in range(count)]
 
     def accumulate(self, burst, gradient):
         accumulators = burst.accumulators

@@ -70,7 +70,7 @@ def check_rate(model_options):
 
 def check_wrong_settings():
     _, _, reference = make_cases.build(make_cases.case_workload)
-    for options in ({"loop_words": LOOP_WORDS + 1}, {"loop_words": LOOP_WORDS - 1}, {"kernel_span": KERNEL_SPAN - 1}):
+    for options in ({"loop_words": LOOP_WORDS + 1}, {"loop_words": LOOP_WORDS - 1}, {"kernel_span": KERNEL_SPAN + 1 if KERNEL_SPAN < 6 else KERNEL_SPAN - 1}):
         _, _, expected = make_cases.build(make_cases.case_workload, options)
         check(expected != reference, f"a model with {options} gives another workload stream")
 

@@ -170,7 +170,7 @@ class Case:
 
 def case_workload():
     case = Case("workload", 101, "warm-up burst and a 3,000-word burst of one ONU")
-    case.start(20000, [(STEP_TRACK, 1)])
+    case.start(20000)
     case.idle(64)
     case.burst(3, 500)
     case.idle(40)
@@ -381,7 +381,7 @@ def case_resets():
 
 def case_phases():
     case = Case("phases", 107, "plain traffic of one ONU at any lane clock phases")
-    case.start(123456, [(STEP_TRACK, 1)])
+    case.start(123456)
     case.idle(64)
     case.burst(3, 300)
     case.idle(20)

@@ -1,0 +1,727 @@
+// Burst controller
+
+module burst_ctrl #(
+    parameter int KERNEL_SPAN = 5
+) (
+    input  logic         clk,
+    input  logic         reset_n,
+    input  logic         port_reset_n,
+    input  logic         scan_en,
+    input  logic [31:0]  cfg_data,
+    input  logic         cfg_valid,
+    input  logic         cfg_last,
+    output logic         cfg_ready,
+    input  logic         stage0_valid,
+    input  logic         aligned,
+    input  logic         alignment_lost,
+    output logic [15:0]  preamble_words,
+    output logic [3:0]   step_preamble,
+    output logic [3:0]   step_track,
+    output logic [2:0]   rel_shift,
+    output logic [15:0]  min_level_count,
+    output logic         tag_burst_word,
+    output logic         tag_first,
+    output logic         tag_last,
+    output logic         tag_preamble,
+    output logic [15:0]  tag_index,
+    output logic         tag_parity,
+    output logic [7:0]   tag_onu,
+    output logic         tag_cut,
+    output logic         clock_enable,
+    output logic         swap,
+    output logic         swap_load,
+    output logic [175:0] swap_coefficients,
+    output logic         swap_parity,
+    input  logic         saturated,
+    input  logic [175:0] master_coefficients,
+    output logic [39:0]  staged_means,
+    output logic [9:0]   staged_offset,
+    output logic [29:0]  staged_thresholds,
+    input  logic [39:0]  live_means,
+    input  logic [9:0]   live_offset,
+    input  logic [29:0]  live_thresholds,
+    input  logic         pass_done,
+    input  logic         levels_ok,
+    output logic         record_load,
+    output logic         record_default,
+    output logic         record_clear,
+    output logic         record_store,
+    output logic         sram_enable,
+    output logic         sram_write_enable,
+    output logic [7:0]   sram_address,
+    output logic [255:0] snapshot_write_data,
+    input  logic [255:0] snapshot_read_data
+);
+
+    localparam logic [7:0] OPCODE_NOP = 8'h00;
+    localparam logic [7:0] OPCODE_SET_TIME = 8'h01;
+    localparam logic [7:0] OPCODE_BURST = 8'h02;
+    localparam logic [7:0] OPCODE_WRITE_ONU = 8'h03;
+    localparam logic [7:0] OPCODE_CLEAR_ONU = 8'h04;
+    localparam logic [7:0] OPCODE_SET_PARAM = 8'h05;
+
+    localparam logic [7:0] PARAM_LAST = 8'd4;
+    localparam logic [15:0] MIN_BURST = 16'd16;
+    localparam logic [32:0] MIN_LEAD = 33'd16;
+
+    // Default snapshot
+    // Thresholds -192, 0 and 192, offset 0, means -288, -96, 96 and 288, and h_1 of 1.0.
+    localparam logic [255:0] DEFAULT_SNAPSHOT = {
+        10'h0c0, 10'h000, 10'h340,
+        10'h000,
+        10'h120, 10'h060, 10'h3a0, 10'h2e0,
+        144'd0, 16'h4000, 16'h0000
+    };
+
+    logic [175:0] coefficient_mask;
+
+    // Mask the unused coefficient slots
+    for (genvar slot = 0; slot < 11; slot++) begin : g_mask
+        localparam bit USED = slot < 6 ? slot < KERNEL_SPAN : slot - 6 < KERNEL_SPAN - 1;
+        assign coefficient_mask[16*slot+:16] = USED ? 16'hffff : 16'h0000;
+    end
+
+    // Configuration input and skid buffer
+
+    logic        ready_flop;
+    logic        main_valid;
+    logic [32:0] main_word;
+    logic        skid_valid;
+    logic [32:0] skid_word;
+    logic        accept;
+    logic        take;
+    logic        skid_valid_next;
+
+    logic ready_reset_n;
+
+    // Synchronize the core reset for the ready port alone
+    // The shared synchronized reset drives every core flop, which is far too slow for the port budget.
+    reset_sync u_ready_reset (
+        .clk                  (clk),
+        .reset_n              (port_reset_n),
+        .synchronized_reset_n (ready_reset_n)
+    );
+
+    // Drop ready at once in reset
+    assign cfg_ready = ready_flop && ready_reset_n;
+    assign accept = cfg_valid && cfg_ready;
+
+    // Fill the skid entry only while the parser holds its word
+    assign skid_valid_next = main_valid && !take && (skid_valid || accept);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            ready_flop <= 1'b0;
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            ready_flop <= !skid_valid_next;
+            skid_valid <= skid_valid_next;
+            if (take || !main_valid) begin
+                main_valid <= skid_valid || accept;
+            end
+        end
+    end
+
+    // Register the pins
+    always_ff @(posedge clk) begin
+        if (take || !main_valid) begin
+            main_word <= skid_valid ? skid_word : {cfg_last, cfg_data};
+        end
+        if (accept && main_valid && !take) begin
+            skid_word <= {cfg_last, cfg_data};
+        end
+    end
+
+    // Packet parser
+
+    typedef enum logic [1:0] {
+        PARSE_HEADER,
+        PARSE_BODY,
+        PARSE_DISCARD
+    } parse_state_t;
+
+    parse_state_t parse_state;
+    logic [7:0]   packet_opcode;
+    logic [7:0]   packet_onu;
+    logic [15:0]  packet_argument;
+    logic [3:0]   body_count;
+    logic [3:0]   body_final;
+
+    logic        word_last;
+    logic [31:0] word_data;
+    logic [7:0]  header_opcode;
+    logic        header_known;
+    logic        header_single;
+    logic [3:0]  header_final;
+    logic        body_done;
+
+    assign word_last = main_word[32];
+    assign word_data = main_word[31:0];
+    assign header_opcode = word_data[31:24];
+
+    // Decode the header
+    always_comb begin
+        header_known = 1'b1;
+        header_single = 1'b0;
+        header_final = 4'd1;
+        case (header_opcode)
+            OPCODE_NOP: begin
+                header_single = 1'b1;
+            end
+            OPCODE_CLEAR_ONU: begin
+                header_single = 1'b1;
+            end
+            OPCODE_WRITE_ONU: begin
+                header_final = 4'd8;
+            end
+            OPCODE_SET_PARAM: begin
+                header_known = word_data[15:8] <= PARAM_LAST;
+            end
+            OPCODE_SET_TIME, OPCODE_BURST: begin
+                header_known = 1'b1;
+            end
+            default: begin
+                header_known = 1'b0;
+            end
+        endcase
+    end
+
+    assign body_done = body_count == body_final;
+
+    logic config_request;
+    logic config_issue;
+
+    // Hold the last word of a write until the memory takes it
+    assign config_request = main_valid && parse_state == PARSE_BODY && body_done && word_last
+                            && packet_opcode == OPCODE_WRITE_ONU;
+    assign take = main_valid && (!config_request || config_issue);
+
+    // Step through the packet
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            parse_state <= PARSE_DISCARD;
+        end else if (take) begin
+            case (parse_state)
+                PARSE_HEADER: begin
+                    if (!header_known || header_single || word_last) begin
+                        parse_state <= word_last ? PARSE_HEADER : PARSE_DISCARD;
+                    end else begin
+                        parse_state <= PARSE_BODY;
+                    end
+                end
+                PARSE_BODY: begin
+                    if (word_last) begin
+                        parse_state <= PARSE_HEADER;
+                    end else if (body_done) begin
+                        parse_state <= PARSE_DISCARD;
+                    end
+                end
+                default: begin
+                    if (word_last) begin
+                        parse_state <= PARSE_HEADER;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Keep the header fields
+    always_ff @(posedge clk) begin
+        if (take && parse_state == PARSE_HEADER) begin
+            packet_opcode <= header_opcode;
+            packet_onu <= word_data[23:16];
+            packet_argument <= word_data[15:0];
+            body_count <= 4'd1;
+            body_final <= header_final;
+        end else if (take && parse_state == PARSE_BODY) begin
+            body_count <= body_count + 4'd1;
+        end
+    end
+
+    logic [255:0] write_buffer;
+
+    // Collect the snapshot words
+    for (genvar w = 0; w < 8; w++) begin : g_buffer
+        always_ff @(posedge clk) begin
+            if (take && parse_state == PARSE_BODY && packet_opcode == OPCODE_WRITE_ONU
+                && body_count == 4'(w + 1)) begin
+                write_buffer[32*w+:32] <= word_data;
+            end
+        end
+    end
+
+    logic packet_complete;
+    logic run_set_time;
+    logic run_burst;
+    logic run_set_param;
+    logic run_clear;
+
+    // Act on complete packets
+    assign packet_complete = take && parse_state == PARSE_BODY && body_done && word_last;
+    assign run_set_time = packet_complete && packet_opcode == OPCODE_SET_TIME;
+    assign run_burst = packet_complete && packet_opcode == OPCODE_BURST;
+    assign run_set_param = packet_complete && packet_opcode == OPCODE_SET_PARAM;
+    assign run_clear = take && parse_state == PARSE_HEADER && header_opcode == OPCODE_CLEAR_ONU && word_last;
+
+    logic [15:0] set_preamble_words;
+    logic [3:0]  set_step_preamble;
+    logic [3:0]  set_step_track;
+    logic [2:0]  set_rel_shift;
+    logic [15:0] set_min_level_count;
+
+    // Set the parameters
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            set_preamble_words <= 16'd64;
+            set_step_preamble <= 4'd0;
+            set_step_track <= 4'd3;
+            set_rel_shift <= 3'd3;
+            set_min_level_count <= 16'd16;
+        end else if (run_set_param) begin
+            case (packet_argument[15:8])
+                8'd0: set_preamble_words <= word_data[15:0];
+                8'd1: set_step_preamble <= word_data[3:0];
+                8'd2: set_step_track <= word_data[3:0];
+                8'd3: set_rel_shift <= word_data[2:0];
+                default: set_min_level_count <= word_data[15:0];
+            endcase
+        end
+    end
+
+    logic       event_valid;
+    logic       event_write;
+    logic [7:0] event_onu;
+
+    // Apply writes and clears one cycle later, with the memory write
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            event_valid <= 1'b0;
+        end else begin
+            event_valid <= config_issue || run_clear;
+        end
+        event_write <= config_issue;
+        event_onu <= config_issue ? packet_onu : word_data[23:16];
+    end
+
+    // Word time
+
+    logic [31:0] word_time;
+    logic [31:0] word_time_next;
+
+    // Count the words entering stage 0
+    assign word_time_next = run_set_time ? word_data : word_time + 32'(stage0_valid);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            word_time <= '0;
+        end else begin
+            word_time <= word_time_next;
+        end
+    end
+
+    // Burst-map queue
+
+    logic        next_valid;
+    logic        next_checked;
+    logic        next_staged;
+    logic        next_fetching;
+    logic [7:0]  next_onu;
+    logic [31:0] next_start;
+    logic [15:0] next_length;
+    logic        next_drop;
+    logic        next_keep;
+    logic        next_ready;
+    logic [55:0] queue_entry [16];
+    logic [3:0]  queue_write;
+    logic [3:0]  queue_read;
+    logic [4:0]  queue_count;
+    logic        queue_push;
+    logic        queue_pop;
+
+    logic [4:0] waiting;
+
+    // Drop short entries and entries that find 16 waiting, the next entry included
+    assign waiting = queue_count + 5'(next_valid);
+    assign queue_push = run_burst && packet_argument >= MIN_BURST && waiting < 5'd16;
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_entry[queue_write] <= {packet_onu, word_data, packet_argument};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            queue_write <= '0;
+            queue_read <= '0;
+            queue_count <= '0;
+        end else begin
+            if (queue_push) begin
+                queue_write <= queue_write + 4'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 4'd1;
+            end
+            queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+        end
+    end
+
+    // Next entry
+
+    logic        run_active;
+    logic [32:0] run_end;
+    logic        fetch_landing;
+    logic        prefetch_issue;
+    logic        time_match;
+    logic [31:0] promote_time;
+    logic        promoting;
+
+    // Hold the word time of the swap or arrival while entries are dropped in a row
+    assign promoting = (next_valid && !next_checked) || (!next_valid && queue_count != 5'd0);
+
+    always_ff @(posedge clk) begin
+        if (swap || !promoting) begin
+            promote_time <= word_time_next;
+        end
+    end
+
+    // Drop an entry that starts too soon or inside the running burst
+    assign next_drop = 33'(next_start) < 33'(promote_time) + MIN_LEAD
+                       || (run_active && 33'(next_start) < run_end);
+    assign next_keep = next_valid && !next_checked && !next_drop;
+    assign queue_pop = queue_count != 5'd0 && (!next_valid || swap || (!next_checked && next_drop));
+    assign next_ready = next_valid && next_checked && next_staged;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            next_valid <= 1'b0;
+            next_checked <= 1'b0;
+            next_staged <= 1'b0;
+            next_fetching <= 1'b0;
+        end else begin
+            if (queue_pop) begin
+                next_valid <= 1'b1;
+                next_checked <= 1'b0;
+                next_staged <= 1'b0;
+            end else if (swap || (next_valid && !next_checked && next_drop)) begin
+                next_valid <= 1'b0;
+                next_checked <= 1'b0;
+                next_staged <= 1'b0;
+            end else begin
+                if (next_keep) begin
+                    next_checked <= 1'b1;
+                end
+                if (fetch_landing) begin
+                    next_staged <= 1'b1;
+                end
+            end
+            if (prefetch_issue) begin
+                next_fetching <= 1'b1;
+            end else if (fetch_landing) begin
+                next_fetching <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            {next_onu, next_start, next_length} <= queue_entry[queue_read];
+        end
+    end
+
+    logic [31:0] next_start_next;
+
+    // Compare the next word's time with the start ahead of time
+    assign next_start_next = queue_pop ? queue_entry[queue_read][47:16] : next_start;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            time_match <= 1'b0;
+        end else begin
+            time_match <= word_time_next == next_start_next;
+        end
+    end
+
+    // Running burst and word tags
+
+    logic [15:0] run_index;
+    logic [15:0] run_final;
+    logic [7:0]  run_onu;
+    logic        run_parity;
+    logic        run_word;
+    logic        cut;
+    logic [15:0] word_index;
+    logic        word_in_burst;
+
+    // Start the next burst on its first word
+    assign swap = stage0_valid && next_ready && time_match;
+    assign swap_parity = !run_parity;
+
+    // Hold the parameters of the burst
+    // Words of a cut burst are still in the loop when the next packet may change a parameter.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            preamble_words <= 16'd64;
+            step_preamble <= 4'd0;
+            step_track <= 4'd3;
+            rel_shift <= 3'd3;
+            min_level_count <= 16'd16;
+        end else if (swap) begin
+            preamble_words <= set_preamble_words;
+            step_preamble <= set_step_preamble;
+            step_track <= set_step_track;
+            rel_shift <= set_rel_shift;
+            min_level_count <= set_min_level_count;
+        end
+    end
+
+    // Cut a burst that loses alignment
+    assign run_word = run_active && stage0_valid;
+    assign cut = run_active && !stage0_valid && (alignment_lost || !aligned);
+
+    assign word_in_burst = swap || run_word;
+    assign word_index = swap ? 16'd0 : run_index;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            run_active <= 1'b0;
+            run_parity <= 1'b0;
+        end else if (swap) begin
+            run_active <= 1'b1;
+            run_parity <= !run_parity;
+        end else if (cut || (run_word && run_index == run_final)) begin
+            run_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (swap) begin
+            run_index <= 16'd1;
+            run_final <= next_length - 16'd1;
+            run_onu <= next_onu;
+            run_end <= 33'(next_start) + 33'(next_length);
+        end else if (run_word) begin
+            run_index <= run_index + 16'd1;
+        end
+    end
+
+    // Write the stage 1 tags
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            tag_burst_word <= 1'b0;
+            tag_first <= 1'b0;
+            tag_last <= 1'b0;
+            tag_preamble <= 1'b0;
+            tag_index <= '0;
+            tag_parity <= 1'b0;
+            tag_onu <= '0;
+            tag_cut <= 1'b0;
+        end else begin
+            tag_burst_word <= word_in_burst;
+            tag_first <= swap;
+            tag_last <= run_word && run_index == run_final;
+            tag_preamble <= swap ? set_preamble_words != 16'd0 : run_word && run_index < preamble_words;
+            tag_index <= word_index;
+            tag_parity <= swap ? swap_parity : run_parity;
+            tag_onu <= swap ? next_onu : run_onu;
+            tag_cut <= cut;
+        end
+    end
+
+    logic [6:0] burst_history;
+
+    // Clock the loop while a burst word is in stages 2 to 9 or a swap comes
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            burst_history <= '0;
+            clock_enable <= 1'b0;
+        end else begin
+            burst_history <= {burst_history[5:0], word_in_burst};
+            clock_enable <= word_in_burst || |burst_history
+                            || (word_time_next == next_start_next && next_ready);
+        end
+    end
+
+    // Live burst state and store decision
+
+    logic       live_valid;
+    logic [7:0] live_onu;
+    logic       live_cut;
+    logic       live_reached;
+    logic       live_marked;
+    logic       qualify;
+    logic       keep_live;
+    logic       event_hits_live;
+    logic       event_hits_next;
+
+    assign event_hits_live = event_valid && live_valid && event_onu == live_onu;
+    assign event_hits_next = event_valid && next_valid && event_onu == next_onu;
+
+    // Qualify the live burst for storage
+    assign qualify = live_valid && !live_cut && live_reached && pass_done && levels_ok
+                     && !live_marked && !saturated;
+    assign keep_live = qualify && live_onu == next_onu;
+    assign swap_load = !keep_live;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            live_valid <= 1'b0;
+            live_cut <= 1'b0;
+            live_reached <= 1'b0;
+            live_marked <= 1'b0;
+        end else if (swap) begin
+            live_valid <= 1'b1;
+            live_cut <= 1'b0;
+            live_reached <= set_preamble_words == 16'd0;
+            live_marked <= event_hits_next;
+        end else begin
+            if (cut) begin
+                live_cut <= 1'b1;
+            end
+            if (run_word && run_index == preamble_words) begin
+                live_reached <= 1'b1;
+            end
+            if (event_hits_live) begin
+                live_marked <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (swap) begin
+            live_onu <= next_onu;
+        end
+    end
+
+    // Store register
+
+    logic         store_pending;
+    logic [7:0]   store_onu;
+    logic [255:0] store_snapshot;
+    logic         store_issue;
+    logic         store_cancel;
+    logic         store_clk;
+
+    // Cancel a waiting store of a written or cleared ONU
+    assign store_cancel = event_valid && event_onu == store_onu;
+    assign store_issue = store_pending && !store_cancel;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            store_pending <= 1'b0;
+        end else if (swap) begin
+            store_pending <= qualify && !event_hits_live;
+        end else if (store_issue || store_cancel) begin
+            store_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (swap) begin
+            store_onu <= live_onu;
+        end
+    end
+
+    // Gate the store register
+    clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (swap),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+        store_snapshot <= {live_thresholds, live_offset, live_means, master_coefficients & coefficient_mask};
+    end
+
+    // Memory sequencing
+
+    logic write_store;
+    logic fetch_read;
+
+    // Serve the store, then writes, then the prefetch
+    assign config_issue = config_request && !store_issue;
+    assign prefetch_issue = next_valid && next_checked && !next_staged && !next_fetching && !swap
+                            && !store_pending && !config_issue;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sram_enable <= 1'b0;
+            sram_write_enable <= 1'b0;
+            write_store <= 1'b0;
+            fetch_read <= 1'b0;
+            fetch_landing <= 1'b0;
+        end else begin
+            sram_enable <= store_issue || config_issue || prefetch_issue;
+            sram_write_enable <= store_issue || config_issue;
+            write_store <= store_issue;
+            fetch_read <= prefetch_issue;
+            fetch_landing <= fetch_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (store_issue) begin
+            sram_address <= store_onu;
+        end else if (config_issue) begin
+            sram_address <= packet_onu;
+        end else begin
+            sram_address <= next_onu;
+        end
+    end
+
+    assign snapshot_write_data = write_store ? store_snapshot : write_buffer;
+    assign record_store = write_store;
+
+    logic [255:0] onu_valid;
+
+    // Track which ONUs hold an entry
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            onu_valid <= '0;
+        end else begin
+            if (write_store) begin
+                onu_valid[sram_address] <= 1'b1;
+            end
+            if (event_valid) begin
+                onu_valid[event_onu] <= event_write;
+            end
+        end
+    end
+
+    // Staging register
+
+    logic [255:0] staging;
+    logic         staging_clk;
+    logic         fetch_valid;
+
+    assign fetch_valid = onu_valid[next_onu];
+
+    // A write or clear of the staged ONU wins over the data landing with it
+    assign record_clear = event_hits_next;
+    assign record_load = fetch_landing;
+    assign record_default = !fetch_valid;
+
+    // Gate the staging register
+    clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (fetch_landing || event_hits_next),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+        if (event_hits_next) begin
+            staging <= event_write ? write_buffer : DEFAULT_SNAPSHOT;
+        end else begin
+            staging <= fetch_valid ? snapshot_read_data : DEFAULT_SNAPSHOT;
+        end
+    end
+
+    assign swap_coefficients = staging[175:0] & coefficient_mask;
+    assign staged_means = staging[215:176];
+    assign staged_offset = staging[225:216];
+    assign staged_thresholds = staging[255:226];
+
+endmodule
