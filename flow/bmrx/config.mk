@@ -30,11 +30,11 @@ export CORE_UTILIZATION = 62
 # North-south over east-west, so that the long side runs east-west at 3:2
 export CORE_ASPECT_RATIO = 0.6667
 
-# Outline measured on the first synthesis of the full RTL: 16,563 um2 of
-# cells and 8,427 um2 of macros at 62% and 3:2. It clears the macro row plus
-# 8 um (244.64 um), so the twelve macros stand in one row.
-export CORE_WIDTH ?= 245.538
-export CORE_HEIGHT ?= 164.160
+# Outline measured on the first synthesis at KERNEL_SPAN 3: 11,995 um2 of
+# cells and 8,427 um2 of macros at 62% and 3:2. The core is narrower than the
+# macro row plus 8 um (244.64 um), so the snapshot pairs stack at the east end.
+export CORE_WIDTH ?= 222.264
+export CORE_HEIGHT ?= 148.230
 export CORE_MARGIN = 2.16
 export MACRO_NAME = fakeram_256x64
 export MACRO_CHANNEL = 6
