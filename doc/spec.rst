@@ -62,8 +62,13 @@ Sizing parameter
 ----------------
 
 ``KERNEL_SPAN`` (K) is the number of linear taps, one of them a precursor.
-The kernel has K linear coefficients and K-1 second-order coefficients. K is 5
-in the plan and may be set from 3 to 6. Every other size follows from K.
+The kernel has K linear coefficients and K-1 second-order coefficients. K may
+be set from 3 to 6, and every other size follows from it. The block is built
+with K = 3. The first synthesis of the full RTL gave 87,700 cells at K = 3,
+98,900 at 4 and 111,600 at 5, against about 82,000 placed cells in the plan,
+so 3 is the value nearest the plan. The throughput is the same at every K,
+and the model reaches no symbol error after convergence on the workload's
+channel at K = 3.
 
 Number formats
 --------------
@@ -151,7 +156,9 @@ and the update are:
    acc_c <- sat24(acc_c - g_c)
 
 Each product is scaled by four and shifted before the sum. The scaled
-product still fits 16 bits, since ``|e| <= 256`` and ``|r| <= 32``. With
+product lies from -32768 to +32768, and +32768 arises only for a sample
+regressor (``e = -256``, ``x = -32``), so a 16-bit slot can carry it when the
+hub reads 0x8000 of a sample slot as +32768. With
 ``s = 0`` the step is 2^-16 of a coefficient per unit of error times
 regressor, which a cold start on the test channels needs to converge within
 about 200 words (the model's convergence runs at scales of 1, 4, 8 and 16 gave
@@ -475,6 +482,15 @@ channel. The row is 12 x 16.72 + 6 x 6 = 236.6 um wide. From west to east the
 pairs are histogram 0-1, 2-3, 4-5, 6-7, then snapshot 0-1 and 2-3. If the
 measured core is narrower than the row plus 8 um, the snapshot pairs stack at
 the east end instead.
+
+The first synthesis at K = 3 measured 11,995 um2 of cells and 8,427 um2 of
+macros, which at 62% and 3:2 gives a core of 222.264 by 148.230 um. That is
+narrower than the row plus 8 um (244.64 um), so the two-tier variant is
+built: the four histogram pairs stand along the north edge from the west,
+snapshot pair 0-1 stands at the north end of the east edge, and snapshot pair
+2-3 stands directly below it. ``burst_ctrl`` sits west of the snapshot pairs,
+and the ``dec_*`` pins and ``decision_out`` stand south of them on the east
+edge.
 
 The lane captures stand at the west edge below the macro row, lane 0
 northmost, each around its clock pin. ``lane_align`` is east of them,

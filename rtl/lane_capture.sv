@@ -86,9 +86,13 @@ module lane_capture (
     end
 
     // Write the entry
-    always_ff @(posedge lane_clk) begin
-        if (write) begin
-            fifo_entries[19*write_pointer[2:0]+:19] <= {first_word, capture_data};
+    // Each entry has its own decoded enable, because a part-select indexed by the pointer
+    // is read as a partial write by the mutation and equivalence front ends.
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        always_ff @(posedge lane_clk) begin
+            if (write && write_pointer[2:0] == 3'(entry)) begin
+                fifo_entries[19*entry+:19] <= {first_word, capture_data};
+            end
         end
     end
 
