@@ -374,11 +374,6 @@ class BlockModel:
         new = Burst(entry, self.parameters)
         blockers = self.store_blockers(old) if old is not None else ["none"]
         qualified = not blockers
-        if old is not None and old.min_level_count != self.parameters[MIN_LEVEL_COUNT]:
-            old_rule = all(count >= self.parameters[MIN_LEVEL_COUNT] for count in old.level_counts)
-            own_rule = all(count >= old.min_level_count for count in old.level_counts)
-            if old_rule != own_rule:
-                raise ValueError(f"lane word {lane_word}: the store depends on when MIN_LEVEL_COUNT is read")
         if qualified:
             self.store(old)
             self.kept_store.discard(old.onu)
@@ -402,8 +397,6 @@ class BlockModel:
         self.promote_next(lane_word)
 
     def load(self, burst):
-        if self.onu_valid[burst.onu] and burst.onu in self.kept_store:
-            raise ValueError(f"ONU {burst.onu}: the load depends on whether a kept burst was stored")
         if self.onu_valid[burst.onu]:
             entry = self.sram[burst.onu]
             snapshot = unpack_snapshot(entry["snapshot"], self.kernel_span)

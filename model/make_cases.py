@@ -47,6 +47,7 @@ class Case:
         self.aligned = False
         self.set_time_words = []
         self.onu_writes = []
+        self.time_reset = False
 
     @property
     def word(self):
@@ -71,8 +72,11 @@ class Case:
     def rise(self):
         if self.aligned:
             return
+        if self.next_time is None and self.time_reset:
+            self.next_time = 0
         if self.next_time is None:
             raise ValueError(f"{self.name}: valid rises with no SET_TIME in the gap")
+        self.time_reset = False
         self.time = self.next_time
         self.next_time = None
         self.aligned = True
@@ -113,6 +117,8 @@ class Case:
             self.events.append((due, len(self.events), (due << 48) | ((i == last_at) << 32) | data))
 
     def reset(self, due, mask, length):
+        if mask & RESET_CORE_ONLY:
+            self.time_reset = True
         self.events.append((due, len(self.events), (due << 48) | (EVENT_RESET << 33) | (length << 8) | mask))
 
     def nop(self, due):
@@ -292,8 +298,9 @@ def case_map_errors():
     case.packet(due, [0x09120000, (BURST << 24) | (12 << 16) | 40, case.time + 60])
     case.idle(32)
 
-    # Discard an unknown parameter number
+    # Discard unknown parameter numbers
     case.set_param(case.word, 8, 40)
+    case.set_param(case.word, 0x21, 9)
     case.idle(32)
 
     # Discard early cfg_last
@@ -374,6 +381,13 @@ def case_resets():
         case.set_time(due + 16, time)
         case.idle(64)
         time += 10000
+
+    # Leave the word time at its reset value after a core reset
+    due = case.word
+    case.reset(due, RESET_CORE_ONLY, 8)
+    case.low(64)
+    case.nop(due + 4)
+    case.idle(64)
     case.burst(3, 150)
     case.idle(32)
     return case
@@ -418,6 +432,29 @@ def case_stats():
     case.idle(48)
     case.burst(12, 200)
     case.burst(33, 200)
+    case.idle(48)
+
+    # Raise the level count above the preamble and show the reliability unshifted
+    # The count's upper byte also tests that a parameter number is taken from the header alone.
+    due = case.word - 24
+    for number, value in ((MIN_LEVEL_COUNT, 0x300), (REL_SHIFT, 0)):
+        case.set_param(due, number, value)
+    case.idle(48)
+    case.burst(33, 200)
+    case.idle(48)
+
+    # Run a burst with no preamble
+    due = case.word - 24
+    for number, value in ((PREAMBLE_WORDS, 0), (MIN_LEVEL_COUNT, 16), (REL_SHIFT, 3)):
+        case.set_param(due, number, value)
+    case.idle(48)
+    case.burst(12, 120)
+    case.idle(48)
+    due = case.word - 24
+    case.set_param(due, PREAMBLE_WORDS, 64)
+    case.idle(48)
+    case.burst(33, 120)
+    case.burst(12, 120)
     case.idle(32)
     return case
 
