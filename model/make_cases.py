@@ -353,6 +353,14 @@ def case_saturation():
     case.burst(12, 160)
     case.burst(7, 100)
     case.idle(32)
+
+    # Drive the slicer below the end of its range
+    # A kernel of three taps at -2.0 and the largest offset push z below -2048 on high symbols.
+    overdriven = snapshot_words([-0x8000, -0x8000, -0x8000, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 511, (-192, 0, 192))
+    case.write_onu(case.word, 33, overdriven)
+    case.idle(64)
+    case.burst(33, 120)
+    case.idle(32)
     return case
 
 
