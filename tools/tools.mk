@@ -10,8 +10,8 @@ EQUIVALENCE_TOOL = eqcheck
 # Synthesize with the script of this folder
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
 
-# Run one stage script in the router, with a log and a fixed thread count
-run_router = $(ROUTER_TOOL) -exit -no_splash -threads $(NUM_CORES) -log $(2) $(1)
+# Run one stage script in the router, with a log and a fixed thread count on pinned cores
+run_router = taskset -c $(FLOW_CPUS) $(ROUTER_TOOL) -exit -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
 # Versions for the README
 tool_versions:
