@@ -11,13 +11,21 @@ export QT_QPA_PLATFORM = offscreen
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan grid place image check-floorplan early clean
+# The layout that checks and pictures read: final, or eco after the timing ECO
+LAYOUT ?= final
+
+.PHONY: synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-slack clean
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
 grid: $(RESULTS_DIR)/grid.odb
 place: $(RESULTS_DIR)/place.odb
-image: doc/layout/bmrx_placed.png
+clock: $(RESULTS_DIR)/clock.odb
+global_route: $(RESULTS_DIR)/global_route.odb
+route: $(RESULTS_DIR)/route.odb
+finish: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+image: doc/layout/bmrx.png
 
 # Synthesis
 $(RESULTS_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) constraints/bmrx_common.sdc tools/synth.tcl flow/bmrx/config.mk
@@ -36,10 +44,41 @@ $(RESULTS_DIR)/grid.odb: $(RESULTS_DIR)/floorplan.odb flow/bmrx/grid.tcl
 $(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/grid.odb flow/bmrx/place.tcl flow/bmrx/regions.tcl flow/bmrx/scan_chains.tcl
 	$(call run_router,flow/bmrx/place.tcl,$(RESULTS_DIR)/place.log)
 
-# Picture of the placed layout
-doc/layout/bmrx_placed.png: $(RESULTS_DIR)/place.odb flow/bmrx/image.tcl
+# Clock trees, repair at both corners
+$(RESULTS_DIR)/clock.odb: $(RESULTS_DIR)/place.odb flow/bmrx/clock.tcl flow/lib/stage.tcl flow/lib/threshold.tcl
+	$(call run_router,flow/bmrx/clock.tcl,$(RESULTS_DIR)/clock.log)
+
+# Global route and repair
+$(RESULTS_DIR)/global_route.odb: $(RESULTS_DIR)/clock.odb flow/bmrx/global_route.tcl
+	$(call run_router,flow/bmrx/global_route.tcl,$(RESULTS_DIR)/global_route.log)
+
+# Detailed route
+$(RESULTS_DIR)/route.odb: $(RESULTS_DIR)/global_route.odb flow/bmrx/route.tcl
+	$(call run_router,flow/bmrx/route.tcl,$(RESULTS_DIR)/route.log)
+
+# Fill, supplies, final database, DEF and netlist
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb flow/bmrx/finish.tcl
+	$(call run_router,flow/bmrx/finish.tcl,$(RESULTS_DIR)/finish.log)
+
+# Timing ECO on the sign-off parasitics of the final layout
+SIGNOFF_OUT ?= build/signoff_full
+export ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+export ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+eco: $(RESULTS_DIR)/eco.gds
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/final.odb flow/bmrx/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+	$(call run_router,flow/bmrx/eco.tcl,$(RESULTS_DIR)/eco.log)
+$(RESULTS_DIR)/eco.gds: $(RESULTS_DIR)/eco.odb flow/bmrx/gds.py
+	GDS_STEM=eco klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(RESULTS_DIR)/eco_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS merge of the final DEF with the cells' and the SRAM's layouts
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/bmrx/gds.py
+	klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(RESULTS_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the signed layout, reduced for the README
+doc/layout/bmrx.png: $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.tcl
 	@mkdir -p doc/layout
-	openroad -exit -no_splash flow/bmrx/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png openroad -exit -no_splash flow/bmrx/image.tcl
+	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 $@
 
 # Floorplan and scan targets on the placed layout
 PLACED_DEF ?= $(RESULTS_DIR)/place.def
@@ -47,9 +86,59 @@ $(RESULTS_DIR)/place.def: $(RESULTS_DIR)/place.odb
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 
+# Clock trees and lane capture at both corners, on the final layout or the ECO's (LAYOUT=eco)
+LAYOUT_DEF = $(RESULTS_DIR)/$(LAYOUT).def
+$(RESULTS_DIR)/$(LAYOUT)_clocks_%.tsv: $(LAYOUT_DEF) scripts/report_clocks.tcl $(SDC_FILE)
+	CLOCK_CORNER=$* CLOCK_DEF=$(LAYOUT_DEF) CLOCK_REPORT=$@ taskset -c $(FLOW_CPUS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_clocks.tcl
+check-clocks: $(RESULTS_DIR)/$(LAYOUT)_clocks_slow.tsv $(RESULTS_DIR)/$(LAYOUT)_clocks_fast.tsv
+	python3 scripts/check_clocks.py $^
+
+# Utilization and SLVT share
+check-cells: $(LAYOUT_DEF)
+	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
+
+checks: check-clocks check-cells
+
 # Constraints and taps before routing
 early: $(RESULTS_DIR)/place.odb
 	signoff run signoff/bmrx.toml --early $(RESULTS_DIR)/place.def
 
+# Whole sign-off of the layout, one run at a time, and the timing groups alone between layouts
+signoff: $(LAYOUT_DEF)
+	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+signoff-slack: $(LAYOUT_DEF)
+	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
+
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Scan shift, reset from unknown state and equivalence
+include tools/checks.mk
+.PHONY: scan-check reset-x-check equivalence
+
+# Shift every chain of the last netlist, or of the placed DEF before routing
+SCAN_NETLIST ?= $(if $(wildcard $(RESULTS_DIR)/final.v),$(RESULTS_DIR)/final.v,$(SCAN_DIR)/place.v)
+SCAN_RECORD ?= $(RESULTS_DIR)/place.log
+SCAN_EXPECTED ?= $(SCAN_DIR)/chains.args
+# The placed DEF is no prerequisite, so that a check never starts a flow stage.
+.PHONY: $(SCAN_DIR)/place.v
+$(SCAN_DIR)/place.v:
+	@mkdir -p $(SCAN_DIR)
+	NETLIST_DEF=$(RESULTS_DIR)/place.def NETLIST_OUTPUT=$@ openroad -exit -no_splash scripts/write_netlist.tcl
+scan-check: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/sim_cells.py scripts/trace_scan_chains.py
+	$(run_scan_check)
+
+# Reset the RTL from unknown state
+RESET_X_RTL ?= $(RTL_FILES)
+reset-x-check: $(RESET_X_RTL) tb/reset_x_tb.sv
+	$(run_reset_x_check)
+
+# Prove the last netlist equal to the RTL
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/final.v
+equivalence: $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/equivalence_job.yaml scripts/remove_port.py
+	$(run_equivalence)

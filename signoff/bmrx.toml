@@ -13,10 +13,14 @@ sdc = ["constraints/bmrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/bmrx_shift.sdc"]
 
+# The layout to judge, final or eco (-D layout=eco)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/bmrx/synth.v"
-def = "build/bmrx/final.def"
-gds = "build/bmrx/final.gds"
+def = "build/bmrx/$layout.def"
+gds = "build/bmrx/$layout.gds"
 
 # Scan flops and chains are put in by the layout flow
 [[inserted]]

@@ -4,7 +4,9 @@
 export DESIGN_NAME = bmrx
 export RESULTS_DIR ?= build/bmrx
 export NUM_CORES = 8
+export FLOW_CPUS ?= 0-7
 export SDC_FILE = constraints/bmrx_func.sdc
+export SHIFT_SDC_FILE = constraints/bmrx_shift.sdc
 
 # Platform
 FLOW_HOME ?= /opt/orfs/flow
@@ -65,3 +67,44 @@ export PLACE_SEED = 1
 export REGION_DENSITY = 0.5
 export LANE_REGION_WIDTH = 12
 export OUT_REGION_WIDTH = 10
+
+# Fast corner for hold
+# fakeram_256x64 has one typical view, which serves both corners under its own derate.
+fast_libraries = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst SS,FF,$(subst %,$(1),$(library_groups))))
+export FAST_LIB_FILES = $(call fast_libraries,LVT) $(call fast_libraries,RVT) $(call fast_libraries,SLVT) $(LIB_DIR)/fakeram_256x64.lib
+
+# Threshold voltages
+# At most 28% of the cells may be SLVT. After each repair the SLVT cells with
+# this much setup slack go back to LVT, down to the aim.
+export SLVT_SHARE_LIMIT = 28
+export SLVT_SHARE_AIM = 25
+export SLVT_SLACK_MARGIN = 25
+
+# Clock tree
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_MAX_SKEW = 40
+
+# Timing repair after the tree, in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+# The ECO times on the sign-off's own parasitics, so it pads hold only a little.
+export ECO_HOLD_MARGIN = 3
+
+# Fill
+# The fill of each gap takes the threshold voltage of its neighbours.
+fill_groups = FILLERxp5_ASAP7_75t_% FILLER_ASAP7_75t_% DECAPx1_ASAP7_75t_% DECAPx2_ASAP7_75t_% DECAPx4_ASAP7_75t_% DECAPx6_ASAP7_75t_% DECAPx10_ASAP7_75t_%
+export FILL_CELLS = $(subst %,L,$(fill_groups)) $(subst %,R,$(fill_groups)) $(subst %,SL,$(fill_groups))
+
+# GDS
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Checks of the final layout
+# The core was sized at 62% for the synthesized netlist. Scan flops, taps,
+# the trees and repair buffers may add up to 8 points, as in the floorplan check.
+export UTILIZATION_ALLOWANCE = 8
+export CLOCK_INSERTION_LIMIT = 380
+export CLOCK_SKEW_LIMIT = 60
+export LANE_SKEW_LIMIT = 60

@@ -20,18 +20,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Sparse M7 straps join M6 to M8
+# M6 and M8 both run east-west, so a direct M6 to M8 array lands a strap-long M7
+# shape that breaks the M7 width rule. Narrow M7 straps take about 5% of M7's tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+
 # Block straps on M8 and M9
-# M8 runs along M6, so each M8 strap lies over an M6 strap of its own net:
-# VDD over the VDD strap of one period and VSS over the VSS strap of the next.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.184 -pitch 16.2 -offset 10.657
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
 
 # Vias between the layers
-# The cut pitches keep the V6, V7 and V8 arrays at the spacing that the rule deck wants.
+# The cut pitches keep the V6 and V8 arrays at the spacing that the rule deck wants.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4, reached by the M5 straps

@@ -39,3 +39,45 @@ proc report_stage_timing {name} {
     report_checks -path_delay max -fields {slew cap fanout} > $::build/${name}_setup_path.rpt
     report_checks -path_delay min -group_path_count 5 -format end > $::build/${name}_hold.rpt
 }
+
+# Read the slow and fast libraries as two corners
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $library
+    }
+}
+
+# Open the database of an earlier stage at both corners
+# The constraints are read with the tree counted as built, so that the port
+# budgets take the mean clock arrival of the registers.
+proc load_stage_corners {name} {
+    read_corner_libraries
+    read_db $::build/$name.odb
+    set ::clock_tree_built [expr {$name ni {floorplan grid place}}]
+    read_sdc $::env(SDC_FILE)
+    source $::env(SET_RC_TCL)
+    set_dont_use $::env(DONT_USE_CELLS)
+    set ::block [ord::get_db_block]
+    puts "stage: loaded $name at both corners, [llength [$::block getInsts]] instances"
+}
+
+# Report setup and hold at each corner
+proc report_corner_timing {name} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup_worst [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+        set hold_worst [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+        set setup_total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+        set hold_total [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+        puts [format "timing: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+            $name $corner $setup_worst $setup_total $hold_worst $hold_total]
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -format end > $::build/${name}_${corner}_setup.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -format end > $::build/${name}_${corner}_hold.rpt
+    }
+    report_checks -path_delay max -fields {slew cap fanout} > $::build/${name}_setup_path.rpt
+    report_checks -path_delay min -fields {slew cap fanout} > $::build/${name}_hold_path.rpt
+}

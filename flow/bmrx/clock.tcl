@@ -1,0 +1,151 @@
+# BMRX clock trees
+
+source flow/lib/stage.tcl
+source flow/lib/threshold.tcl
+load_stage_corners place
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. They hang on the register tree after it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+}
+puts "clock: took [llength $srams] SRAM clock pins off core_clk"
+
+# Find the middle of the hub
+set hub_x 0.0
+set hub_y 0.0
+set hub_count 0
+foreach inst [$block getInsts] {
+    if {[string first u_hub. [$inst getName]] != 0} continue
+    lassign [$inst getLocation] x y
+    set hub_x [expr {$hub_x + $x}]
+    set hub_y [expr {$hub_y + $y}]
+    incr hub_count
+}
+set hub_x [ord::dbu_to_microns [expr {round($hub_x / $hub_count)}]]
+set hub_y [ord::dbu_to_microns [expr {round($hub_y / $hub_count)}]]
+
+# Run the trunk from the southwest pin to a root at the hub
+# Each new buffer takes over the loads of the port net, so the root goes in
+# first and the repeaters after it, from the hub back to the pin. The trunk
+# keeps east of the lane capture strip.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+set trunk_points [list \
+    [list $hub_x $hub_y] \
+    [list [expr {$pin_x + 0.66 * ($hub_x - $pin_x)}] [expr {0.5 * $hub_y}]] \
+    [list [expr {$pin_x + 0.33 * ($hub_x - $pin_x)}] [expr {0.15 * $hub_y}]]]
+set buffer $::env(CLOCK_ROOT_BUFFER)
+foreach point $trunk_points name {clock_root clock_trunk_1 clock_trunk_0} {
+    set port_net [[$block findBTerm core_clk] getNet]
+    insert_buffer -net [$port_net getName] -buffer_cell $buffer -location $point -buffer_name $name -net_name ${name}_net
+    set buffer $::env(CLOCK_BUFFER)
+}
+
+# Keep the trunk as placed
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|trunk)} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        lassign [$inst getLocation] x y
+        puts [format "clock: %s at %.1f %.1f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+detailed_placement
+
+# Build the register and lane trees
+clock_tree_synthesis \
+    -root_buf $::env(CLOCK_BUFFER) \
+    -buf_list [list BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L $::env(CLOCK_BUFFER) BUFx16f_ASAP7_75t_L] \
+    -max_skew $::env(CLOCK_MAX_SKEW)
+
+# Hang each SRAM on the register tree
+# A buffer of its own, on the branch net above the nearest ungated leaf, keeps
+# the long way to the macro pin off the leaf nets of the registers.
+proc ungated_leaf {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 0 }
+        if {[string match clock_root* [$driver getName]]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+}
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![dict exists $leaf_drivers [$net getName]]} {
+            dict set leaf_drivers [$net getName] [expr {[ungated_leaf $net] ? [$iterm getInst] : ""}]
+        }
+    }
+}
+set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    dict for {name driver} $leaf_drivers {
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $driver
+        }
+    }
+    set branch [[$best findITerm A] getNet]
+    set name clock_[string map {. _} [lindex [split [$inst getName] .] 0]]
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s clk by %s on %s, leaf %.1f um away" [$inst getName] $name [$branch getName] [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+# Read the constraints again on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_corner_timing clock_built
+
+# Repair drive, setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Bound the SLVT share, then repair setup without SLVT
+restore_lvt
+bar_slvt
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_corner_timing clock
+report_slvt_share clock
+report_design_area
+save_stage clock

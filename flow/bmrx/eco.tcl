@@ -1,0 +1,83 @@
+# BMRX timing ECO on the routed layout
+
+source flow/lib/stage.tcl
+source flow/lib/threshold.tcl
+load_stage_corners final
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Time on the sign-off parasitics
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_corner_timing eco_before
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair drive, setup and hold on the routed layout
+remove_fillers
+global_route -start_incremental
+
+# Repair drive with scan_en free
+# Case analysis holds the scan enable tree constant, which hides its slew
+# from repair, while the sign-off still judges it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+restore_lvt
+
+# Repair hold in scan shift
+# The first mode that is set takes the place of the functional one and drops
+# its constraints, so the shift constraints are read alone.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+report_corner_timing eco_shift_before
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_corner_timing eco_shift
+detailed_placement
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $build/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Write the database, DEF and netlist before extraction
+save_stage eco
+write_verilog $build/eco.v
+puts "stage: wrote $build/eco.v"
+
+# Report
+report_slvt_share eco
