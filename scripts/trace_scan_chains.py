@@ -1,0 +1,99 @@
+"""Scan chain trace of a netlist."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+INSTANCE = re.compile(r"^ (\S+) (\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+RECORD = re.compile(r"^scan: chain (\d+) in (\w+) holds (\d+) flops", re.M)
+SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7")
+PASS_CELL = re.compile(r"(BUF|HB\d|INV|CKINV)\w*_ASAP7")
+
+
+def read_netlist(path):
+    """Map each net to its driver and list the scan flops."""
+    drivers = {}
+    flops = []
+    for master, name, pins in INSTANCE.findall(path.read_text()):
+        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        if SCAN_FLOP.match(master):
+            flops.append(name)
+            drivers[connections["QN"]] = (name, master, connections["SI"])
+        elif PASS_CELL.match(master) and "A" in connections and "Y" in connections:
+            drivers[connections["Y"]] = (name, master, connections["A"])
+    return drivers, flops
+
+
+def trace(chain, drivers):
+    """Walk back from a scan output to the scan input that feeds it."""
+    net = f"scan_out[{chain}]"
+    flops = []
+    inverters = 0
+    while net in drivers:
+        name, master, source = drivers[net]
+        if SCAN_FLOP.match(master):
+            flops.append(name)
+        elif "INV" in master:
+            inverters += 1
+        net = source
+        if len(flops) > len(drivers):
+            sys.exit(f"trace_scan_chains: chain {chain} loops")
+    return net, flops, inverters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--record", required=True, type=pathlib.Path,
+                        help="placement log with the stitched chain lengths")
+    parser.add_argument("--chains", type=int, default=11)
+    parser.add_argument("--output", required=True, type=pathlib.Path,
+                        help="plusargs file for the shift bench")
+    args = parser.parse_args()
+
+    # Read the stitched lengths
+    record = {int(chain): int(length) for chain, _, length in RECORD.findall(args.record.read_text())}
+    if sorted(record) != list(range(args.chains)):
+        sys.exit(f"trace_scan_chains: {args.record} records chains {sorted(record)}")
+
+    # Read the netlist
+    drivers, all_flops = read_netlist(args.netlist)
+    print(f"trace_scan_chains: {len(all_flops)} scan flops in {args.netlist}")
+
+    # Trace every chain
+    failures = 0
+    seen = set()
+    plusargs = []
+    print(f"{'chain':>5} {'flops':>6} {'record':>6} {'inverters':>9} {'inverted':>8}  result")
+    for chain in range(args.chains):
+        start, flops, inverters = trace(chain, drivers)
+        inverted = (len(flops) + inverters) % 2
+        problems = []
+        if start != f"scan_in[{chain}]":
+            problems.append(f"starts at {start}")
+        if len(flops) != record[chain]:
+            problems.append("length differs from the record")
+        if seen & set(flops):
+            problems.append("shares flops with another chain")
+        seen |= set(flops)
+        failures += bool(problems)
+        result = "; ".join(problems) if problems else "ok"
+        print(f"{chain:>5} {len(flops):>6} {record[chain]:>6} {inverters:>9} {inverted:>8}  {result}")
+        plusargs.append(f"+length_{chain}={record[chain]} +inverted_{chain}={inverted}")
+
+    # Find flops on no chain
+    unchained = len(all_flops) - len(seen & set(all_flops))
+    print(f"trace_scan_chains: {unchained} scan flops on no chain")
+    failures += unchained > 0
+
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    args.output.write_text("\n".join(plusargs) + "\n")
+    if failures:
+        sys.exit(f"trace_scan_chains: FAIL, {failures} problems")
+    print(f"trace_scan_chains: PASS, wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
