@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 # The layout that checks and pictures read: final, or eco after the timing ECO
 LAYOUT ?= final
 
-.PHONY: synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-slack clean
+.PHONY: synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-run signoff-slack clean
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
@@ -104,8 +104,21 @@ early: $(RESULTS_DIR)/place.odb
 	signoff run signoff/bmrx.toml --early $(RESULTS_DIR)/place.def
 
 # Whole sign-off of the layout, one run at a time, and the timing groups alone between layouts
-signoff: $(LAYOUT_DEF)
+signoff-run: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+
+# Whole sign-off from the sources: layout to GDS, extraction, ECO, the
+# sign-off run on the repaired layout, and the project's own checks
+signoff:
+	$(MAKE) gds
+	signoff run signoff/bmrx.toml --only parasitics --out build/signoff_slack
+	$(MAKE) eco SIGNOFF_OUT=build/signoff_slack
+	signoff run signoff/bmrx.toml -D layout=eco --out build/signoff_release
+	$(MAKE) checks LAYOUT=eco
+	$(MAKE) check-floorplan
+	$(MAKE) scan-check SCAN_NETLIST=$(RESULTS_DIR)/eco.v
+	$(MAKE) reset-x-check
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 

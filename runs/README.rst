@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Timing is at the SS
+corner in the functional mode unless the row says otherwise; placement rows
+use ideal clocks, and the sign-off rows use the sign-off command's own
+extraction. Hold is the worst of all modes and corners that the run timed.
+DRC counts the KLayout deck's markers beyond those that stock blocks show.
+Area is the cell area without macros. The records beside this table give the
+paths and the causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement, KERNEL_SPAN 5
+     - placement
+     - -874.5
+     - -1,115,226
+     - +30.2
+     - not run
+     - not run
+     - 18,819
+     - ``placement_timing.rst``
+   * - statistics pipelined, KERNEL_SPAN 5
+     - placement
+     - -37.6
+     - -537.4
+     - +30.6
+     - not run
+     - not run
+     - not recorded
+     - ``placement_timing.rst``
+   * - KERNEL_SPAN 3, two-tier outline
+     - placement
+     - -8.3
+     - -14.8
+     - +27.9
+     - not run
+     - not run
+     - 13,489
+     - ``sizing.rst``, ``placement_timing.rst``
+   * - first routed layout
+     - GDS, whole sign-off
+     - -0.19
+     - -0.19
+     - -25.8 (shift, FF)
+     - 0
+     - 10,523
+     - 14,359
+     - ``first_signoff.rst``
+   * - timing ECO of that layout
+     - GDS, whole sign-off
+     - +5.3
+     - 0
+     - +4.7 (shift, FF)
+     - 0
+     - 10,523
+     - not recorded
+     - ``first_signoff.rst``
+   * - M7 straps in the grid, timing ECO
+     - GDS, whole sign-off
+     - +1.4
+     - 0
+     - +5.8 (shift, FF)
+     - 0
+     - 0
+     - 14,313
+     - ``first_signoff.rst``
