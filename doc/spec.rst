@@ -640,3 +640,13 @@ word in that cycle.
      - statistics
      - ``burst_ctrl``
      - read in cycle N+1, with the swap
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8297856 with KERNEL_SPAN 3. Its synthesis has
+87,730 cells and 11,995 um2 of cell area, beside 8,427 um2 of macros. At
+62% starting utilization and 3:2 this gives a core of 222.264 by 148.230 um
+(32,946 um2) and a die of 226.584 by 152.550 um (34,565 um2), long side
+east-west. A change to the RTL after the freeze needs a reason from a
+report, a review or a failing test.
