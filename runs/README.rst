@@ -74,4 +74,4 @@ paths and the causes.
      - 0
      - 0
      - 14,313
-     - ``first_signoff.rst``
+     - ``first_signoff.rst``, ``signoff_release.rst``
