@@ -62,8 +62,9 @@ $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/route.odb flow/bmrx/finish.tcl
 
 # Timing ECO on the sign-off parasitics of the final layout
 SIGNOFF_OUT ?= build/signoff_full
-export ECO_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-export ECO_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+# Set, not defaulted, so that a parent make's export can't pin an older extraction
+export ECO_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
+export ECO_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
 eco: $(RESULTS_DIR)/eco.gds
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/final.odb flow/bmrx/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 	$(call run_router,flow/bmrx/eco.tcl,$(RESULTS_DIR)/eco.log)
