@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below is a case that failed on the
 plan as it stood, with the fix that the specification now carries and the
 test or run that covers it. Findings R1 to R11 came from the first review,
-and S1 to S4 from a second reading of the plan. The testbench runs are named
+and S1 to S6 from a second reading of the plan. S5 and S6 changed the reset
+scheme and the configuration interface after the RTL freeze, and the changed
+specification was worked through case by case before the RTL changed. The testbench runs are named
 as in ``design.json``.
 
 .. list-table::
@@ -144,3 +146,35 @@ as in ``design.json``.
        configuration write cancels a waiting store of its ONU.
      - ``back_to_back`` (A, A qualifying and not), ``config_race`` (write in
        the store window)
+   * - S5
+     - The first configuration packet after a core reset was discarded,
+       because the parser dropped words up to the next ``cfg_last``. The MAC
+       was told to send a ``NOP`` first, but it cannot tell a core reset from
+       a drop of ``cfg_ready`` for a busy SRAM, so it could not keep the rule.
+     - high
+     - A ``cfg_first`` input marks each packet's first word. After a core
+       reset the parser waits for ``cfg_first``, so only the rest of a packet
+       cut by the reset is dropped. A word with ``cfg_first`` inside a packet
+       drops the unfinished packet and begins a new one.
+     - ``resets`` and ``reset_cycles`` (a whole packet from the first cycle
+       with ``cfg_ready`` high after each core reset, and a packet cut by a
+       core reset), ``map_errors`` (``cfg_first`` inside a packet)
+   * - S6
+     - Each lane's core-side ``reset_sync`` cleared asynchronously into the
+       synchronously reset read side of ``lane_align``, which keeps running
+       while the core is out of reset, so its flops could go metastable and
+       disagree. ``cfg_ready`` was its flop ANDed with the core reset
+       synchronizer, so it fell at any point of the MAC's cycle.
+     - high
+     - Every ``reset_sync`` takes its reset as data, for assertion and
+       release, so running logic sees each reset change at its own clock
+       edge. The core reset passes a third flop, and the ``cfg_ready`` flop is
+       cleared by the second, so ``cfg_ready`` falls from its own flop one
+       cycle before the core enters reset. A lane writes nothing from the edge
+       at which its reset is applied. The minimum reset length of 8 cycles of
+       every clock that a reset clears is derived for this scheme.
+     - testbench assertions (``cfg_ready`` changes only just after a rising
+       ``core_clk`` edge, no word is accepted in the cycle in which a reset
+       begins), ``resets`` at several sub-cycle offsets, ``reset_cycles``
+       (each reset in each cycle of one word's transfer, alone and together,
+       at the minimum length), sign-off crossings

@@ -24,8 +24,9 @@ Each lane clock must run at the core frequency. Its phase against
 MAC
 ---
 
-- After a core reset, send a ``NOP`` first, because the parser discards words
-  up to and including the first ``cfg_last`` it sees.
+- Mark the first word of every packet with ``cfg_first`` and its last with
+  ``cfg_last``. After a core reset the parser waits for ``cfg_first``, so you
+  need not know whether ``cfg_ready`` fell for a reset or for a busy SRAM.
 - After a reset or a loss of alignment, send ``SET_TIME`` while valid is low,
   so that the first aligned word gets the time that you expect. The word time
   holds while the block is unaligned.

@@ -37,7 +37,7 @@ Ports
      - in
      - ``core_clk``
    * - north
-     - ``cfg_valid``, ``cfg_last``
+     - ``cfg_valid``, ``cfg_first``, ``cfg_last``
      - 1
      - in
      - ``core_clk``
@@ -112,9 +112,10 @@ Configuration stream
 --------------------
 
 A word is transferred in a ``core_clk`` cycle with ``cfg_valid`` and
-``cfg_ready`` both high. ``cfg_last`` marks the last word of a packet.
-``cfg_ready`` is low while the block is in reset and while a packet that
-writes the SRAM waits for it. The first word of a packet is its header:
+``cfg_ready`` both high. ``cfg_first`` marks the first word of a packet and
+``cfg_last`` its last, so a one-word packet has both. ``cfg_ready`` is low
+while the block is in reset and while a packet that writes the SRAM waits for
+it. The first word of a packet is its header:
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +169,14 @@ writes the SRAM waits for it. The first word of a packet is its header:
      - bits 15:8: parameter number; word 1: value
      - sets a parameter
 
-A packet with an unknown opcode, an unknown parameter number, or a
-``cfg_last`` on any other word than its last is discarded whole, up to and
-including the word with ``cfg_last``. After a core reset the parser discards
-words up to and including the next ``cfg_last``, so send a ``NOP`` first.
+A packet begins at a word with ``cfg_first`` and ends at the next word
+with ``cfg_last``. The parser drops a word without ``cfg_first`` that arrives
+outside a packet. A word with ``cfg_first`` inside a packet drops the
+unfinished packet and begins a new one. A packet with an unknown opcode, an
+unknown parameter number, or a ``cfg_last`` on another word than its last is
+dropped whole. After a core reset the parser waits for a word with
+``cfg_first``, so only the rest of a packet cut by the reset is dropped, and
+a packet that you begin after the reset is parsed in full.
 
 Parameters
 ~~~~~~~~~~
@@ -267,8 +272,8 @@ Where requests meet
    * - a loss of alignment or a lane reset in a burst
      - the burst is cut (see above) and not stored
    * - a core reset in a packet
-     - the packet is lost, and words are discarded up to the next
-       ``cfg_last``
+     - the packet is lost, and words are dropped up to the next word with
+       ``cfg_first``
 
 When a write and a burst boundary fall in the same few cycles, the write
 takes effect for the burst if it completed 16 words before the burst's start,
@@ -279,7 +284,14 @@ Resets
 ------
 
 Each reset must be held low for at least 8 cycles of ``core_clk`` and of
-every lane clock. A port accepts nothing while its domain is in reset:
-``cfg_ready`` falls in the same cycle as ``rst_core_n``, and lane words are
-dropped while the lane or the core is in reset. What each reset alone does is
-in the specification's section on resets.
+every lane clock that it clears, with the clocks running. A port accepts
+nothing while the logic behind it is in reset. ``cfg_ready`` comes from its
+own flop: it falls two or three ``core_clk`` cycles after ``rst_core_n``
+falls, one cycle before the core logic enters reset, and changes only just
+after a rising edge of ``core_clk``. A word transferred before ``cfg_ready``
+falls may be lost with the rest of its packet. After ``rst_core_n`` rises,
+``cfg_ready`` rises within five cycles, and a packet whose first word you send
+in the first cycle with ``cfg_ready`` high is parsed in full. A lane writes no
+word from the edge at which its reset takes effect, and ignores valid for 16
+lane cycles after its reset ends. What each reset alone does is in the
+specification's section on resets.

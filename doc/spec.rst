@@ -435,8 +435,8 @@ Crossings
      - the same
    * - Resets
      - each domain
-     - ``reset_sync``
-     - asynchronous assertion
+     - ``reset_sync``, both edges
+     - ``set_max_delay -ignore_clock_latency`` of one period
 
 Gray coding holds the pointer bus to one changing bit per lane cycle, so a
 bound of one core period keeps the bits' skew below one sampling window.
@@ -444,12 +444,77 @@ bound of one core period keeps the bits' skew below one sampling window.
 Resets
 ------
 
-All resets are active low and asserted asynchronously. Each feeds a
-``reset_sync`` in its own domain, and each ``rst_laneN_n`` also feeds one in
-``core_clk`` that holds lane N's read side and pointer synchronizers. The
-``reset_sync`` flops are the only flops with an asynchronous reset. Every other
-flop resets synchronously from its domain's synchronized reset. Each reset
-must be held for at least 8 cycles of every clock that it clears.
+All four resets are active low, and the chip may assert and release them at
+any time, asynchronously to every clock. Inside the block each reset is taken
+by a two-flop ``reset_sync`` in every domain that it clears, for its
+assertion as well as its release, so that logic which keeps running sees
+every reset change at an edge of its own clock. The ``reset_sync`` flops take
+the reset as data and have no asynchronous clear. No other flop sees a reset
+port, and every other flop resets synchronously. The clocks must run while a
+reset is asserted.
+
+The core reset passes a third flop before it reaches the core logic. The
+``cfg_ready`` flop is cleared by the second stage, so ``cfg_ready`` falls one
+cycle before the core logic enters reset, and the MAC sees it change only just
+after a rising edge of ``core_clk``. On release the core logic starts and
+``cfg_ready`` rises at the same edge, two cycles after the second stage
+releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edge after the one at which the first stage takes the
+       asserted level
+     - Event
+   * - 1
+     - the second stage asserts; ``cfg_ready`` is cleared at the next edge
+   * - 2
+     - ``cfg_ready`` is low; the third stage asserts the core reset
+   * - 3
+     - the core logic takes its reset values
+
+A word that the MAC transfers up to edge 2 belongs to the state that the
+reset clears and is lost. No word is transferred from edge 3 on until the
+reset has ended, because ``cfg_ready`` is low. After the release the first
+stage takes the released level at some edge r, the core logic runs from edge
+r + 3, and ``cfg_ready`` is high from edge r + 3, so the first word can be
+transferred at edge r + 4.
+
+Each lane reset goes through a ``reset_sync`` in its lane clock, which clears
+the lane's write side, and one in ``core_clk``, which clears the lane's read
+pointer and pointer synchronizer in ``lane_align``. The lane writes no word
+at the edge at which its own reset is first applied, or later, until the
+ignore period has passed. The core side stops reading before it can see the
+lane's pointer return to zero: it reads nothing from the cycle after its own
+second stage asserts, at most three core cycles after the reset port falls,
+while a zeroed write pointer needs at least two lane cycles and three core
+cycles to reach the read decision. Between two clocks of the same nominal
+period this leaves at least one cycle of margin.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 8 cycles of every clock that it
+clears: ``rst_core_n`` for 8 ``core_clk`` cycles, and ``rst_laneN_n`` for 8
+cycles of ``laneN_clk`` and 8 of ``core_clk``. The synchronizer may lose one
+sample to metastability at each edge of the reset, so an internal reset lasts
+between L - 1 and L + 1 cycles for a port pulse of L cycles. The length
+covers these needs with margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Need
+     - Cycles of the port pulse
+   * - the first stage takes the asserted level at a clean sample
+     - 2
+   * - ``cfg_ready`` falls a cycle ahead, and the core logic is reset for at
+       least one edge
+     - 3
+   * - lane N's zeroed write pointer reaches the core side's synchronizer
+       before the core side releases it (at most 4 lane cycles against at
+       least L + 1 core cycles)
+     - 4
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +522,13 @@ must be held for at least 8 cycles of every clock that it clears.
    * - Reset
      - What a reset of this domain alone does
    * - ``rst_core_n``
-     - ``cfg_ready`` falls at once. The parser, the queue, the parameters, the
-       word time, the ONU valid bits and all core state are cleared. The read
-       pointers take the synchronized write pointers, so every FIFO reads
-       empty, and the core is unaligned. After the reset the parser discards
-       words up to and including the next ``cfg_last``. SRAM contents are kept
+     - ``cfg_ready`` falls one cycle ahead of the core logic. The parser, the
+       queue, the parameters, the word time, the ONU valid bits and all core
+       state are cleared. The read pointers take the synchronized write
+       pointers for four cycles after the reset, so every FIFO reads empty,
+       and the core is unaligned. A packet cut by the reset is lost, and the
+       parser then waits for a word with ``cfg_first``, so a packet that the
+       MAC begins after the reset is parsed in full. SRAM contents are kept
        but unused until stored or written, since every valid bit is clear.
    * - ``rst_laneN_n``
      - Lane N's write side and its read side in the core are cleared, and the
@@ -508,8 +575,8 @@ root at the hub, clear of the lane capture strip. The tree reaches the slices,
 the statistics, the controller and the SRAM clock pins, which hang on the
 register tree. The estimate at SS is 70 ps of trunk, 200 ps of tree and 30 ps
 for one clock-gate level, 300 ps against the 380 ps limit, with skew at most
-60 ps. The ``dec_*`` and ``cfg_ready`` flops are clocked ahead of every clock
-gate. Each lane clock has its own small tree inside its capture region, with
+60 ps. The ``dec_*`` and ``cfg_ready`` flops are clocked from an early
+branch, ahead of every clock gate. Each lane clock has its own small tree inside its capture region, with
 at most 60 ps of skew over the lane's 19 capture flops.
 
 Lane pin window
