@@ -7,7 +7,9 @@ plan as it stood, with the fix that the specification now carries and the
 test or run that covers it. Findings R1 to R11 came from the first review,
 and S1 to S6 from a second reading of the plan. S5 and S6 changed the reset
 scheme and the configuration interface after the RTL freeze, and the changed
-specification was worked through case by case before the RTL changed. The testbench runs are named
+specification was worked through case by case before the RTL changed.
+Findings T1 to T8 came from that reading, and the Fix column says what the
+specification, the RTL or the integration notes now do about each. The testbench runs are named
 as in ``design.json``.
 
 .. list-table::
@@ -178,3 +180,73 @@ as in ``design.json``.
        begins), ``resets`` at several sub-cycle offsets, ``reset_cycles``
        (each reset in each cycle of one word's transfer, alone and together,
        at the minimum length), sign-off crossings
+   * - T1
+     - A core reset clears the parameters, the burst map, the word time and
+       the ONU valid bits, but the MAC cannot see it at its ports. A
+       ``WRITE_ONU`` cut after its header looks to the MAC like a stall for a
+       busy SRAM.
+     - high
+     - The integration notes make the chip's reset controller reset the MAC's
+       view of the block's configuration together with ``rst_core_n``, so the
+       MAC sends the configuration again. The block needs no new port. The
+       rule to send ``SET_TIME`` now names the framer's cut cycle as the sign
+       of a cut burst.
+     - documents only, no test
+   * - T2
+     - A rise of valid that came while the core was still in reset, or in its
+       four-cycle pointer copy, was written and then discarded, so the core
+       never aligned while valid stayed high. The deserializer's rule counted
+       only from the lane resets.
+     - high
+     - The core reset also has a ``reset_sync`` in each lane clock and clears
+       every lane's write side, so after any reset each lane waits for valid
+       low and a rise. The 24-cycle rule counts from the end of the last of
+       the four resets, kept by the chip's reset controller.
+     - ``reset_cycles`` (core reset alone and all resets together, each
+       followed by the rule and a common rise)
+   * - T3
+     - Flops behind a clock gate may see no edge in reset.
+     - medium
+     - No flop behind a clock gate has a reset but the histogram bins, whose
+       gate opens in reset. The others hold data that is loaded before use.
+       The specification now says so.
+     - ``make reset-x-check`` (no control output unknown after a
+       minimum-length reset from all X)
+   * - T4
+     - When a core reset overlaps a lane reset, the cut cycle with
+       ``dec_burst_end`` high appears at some phases and not at others.
+     - medium
+     - A row of "Where requests meet" says that the cut cycle may or may not
+       be sent. The testbench accepts either outcome at a barrier.
+     - ``reset_cycles`` (all resets together at several sub-cycle offsets)
+   * - T5
+     - If only the second stage cleared ``cfg_ready``, it would rise a cycle
+       early, while the core logic is still in reset.
+     - low
+     - ``cfg_ready`` is cleared while the second or the third stage is
+       asserted. A power-up from an unknown state is exempt for the first two
+       edges.
+     - testbench assertions on ``cfg_ready`` around every core reset
+   * - T6
+     - A lane reset takes effect only on lane clock edges. A relock that stops
+       the clock during the reset lets the pointer jump into a running
+       synchronizer.
+     - medium
+     - The specification and the integration notes require each reset to be
+       held for its minimum length of running clock edges, after a relock
+       and at power-up.
+     - documents only, no test
+   * - T7
+     - "Two or three cycles" for the fall of ``cfg_ready`` was ambiguous for
+       an edge-counting checker.
+     - low
+     - The interface gives the counts in rising edges: the third or fourth
+       after ``rst_core_n`` falls, the fourth or fifth after it rises.
+     - testbench assertions on ``cfg_ready``
+   * - T8
+     - A synchronous clear of the pointer synchronizer puts a gate between
+       the Gray bus and the first stage, which a crossing check could report.
+     - low
+     - The clear comes from the lane's own synchronized reset, which the
+       crossing scheme allows as a reset. Kept as it is.
+     - sign-off crossings

@@ -14,7 +14,9 @@ the deserializer must:
 - raise valid on all three lanes for the same 9-sample word,
 - after any relock, and after any reset of a lane or of the core, drop valid
   on all three lanes, hold it low for at least 24 lane cycles after the last
-  lane reset has ended, and raise it on all three for the same word,
+  of the four resets has ended, and raise it on all three for the same word
+  (the deserializer cannot see the block's resets, so the chip's reset
+  controller must keep this rule),
 - keep valid high while samples flow, since a lane that runs dry cuts the
   burst in progress.
 
@@ -27,9 +29,14 @@ MAC
 - Mark the first word of every packet with ``cfg_first`` and its last with
   ``cfg_last``. After a core reset the parser waits for ``cfg_first``, so you
   need not know whether ``cfg_ready`` fell for a reset or for a busy SRAM.
-- After a reset or a loss of alignment, send ``SET_TIME`` while valid is low,
-  so that the first aligned word gets the time that you expect. The word time
-  holds while the block is unaligned.
+- A core reset clears the parameters, the burst map, the word time and every
+  ONU's valid bit, and nothing at the configuration port shows it. Reset the
+  MAC's view of the block's configuration from the same reset controller that
+  drives ``rst_core_n``, and send the configuration again after it.
+- After a reset or a cut burst, send ``SET_TIME`` while valid is low, so that
+  the first aligned word gets the time that you expect. The word time holds
+  while the block is unaligned. The framer sees a cut burst as a cycle with
+  ``dec_burst_end`` high and ``dec_valid`` low.
 - Send burst-map entries at least 16 words ahead of their start, in order of
   start time, with no more than 16 waiting.
 - Change parameters only while no burst is live and none starts within 16
@@ -50,7 +57,9 @@ Clocks and resets
 the block, and the chip's balanced tree must reach it with the same mean
 arrival as the MAC and the framer, because the port budgets count from that
 arrival. Every reset is asynchronous and active low, and must be held for at
-least 8 cycles of each clock that it clears.
+least 8 running cycles of each clock that it clears. After a relock of a lane
+clock, or while the PLL locks at power-up, hold the resets until the clocks
+have run for that long.
 
 Power
 -----

@@ -101,8 +101,9 @@ the pins.
 
 The ADC deserializer must raise valid on all three lanes for the same word.
 After any relock or reset it must drop valid on all three lanes, keep it low
-for at least 24 lane cycles (and for 24 lane cycles after the last lane reset
-ends), and raise it on all three for the same word. A shorter gap of valid is
+for at least 24 lane cycles after the last of the four resets ends, and raise
+it on all three for the same word. The deserializer cannot see the block's
+resets, so the chip's reset controller must keep this rule. A shorter gap of valid is
 not allowed, because the lane FIFOs' reserve can hide it, so whether it cuts
 the burst depends on the clock phases. The first word after each rise carries the
 first-word flag inside the block, and alignment is taken from it, so it holds
@@ -274,6 +275,10 @@ Where requests meet
    * - a core reset in a packet
      - the packet is lost, and words are dropped up to the next word with
        ``cfg_first``
+   * - a core reset that overlaps a lane reset or a loss of alignment in a
+       burst
+     - the burst is cut, and the cycle with ``dec_burst_end`` high and
+       ``dec_valid`` low may or may not be sent
 
 When a write and a burst boundary fall in the same few cycles, the write
 takes effect for the burst if it completed 16 words before the burst's start,
@@ -286,12 +291,14 @@ Resets
 Each reset must be held low for at least 8 cycles of ``core_clk`` and of
 every lane clock that it clears, with the clocks running. A port accepts
 nothing while the logic behind it is in reset. ``cfg_ready`` comes from its
-own flop: it falls two or three ``core_clk`` cycles after ``rst_core_n``
-falls, one cycle before the core logic enters reset, and changes only just
-after a rising edge of ``core_clk``. A word transferred before ``cfg_ready``
-falls may be lost with the rest of its packet. After ``rst_core_n`` rises,
-``cfg_ready`` rises within five cycles, and a packet whose first word you send
-in the first cycle with ``cfg_ready`` high is parsed in full. A lane writes no
-word from the edge at which its reset takes effect, and ignores valid for 16
-lane cycles after its reset ends. What each reset alone does is in the
+own flop and changes only just after a rising edge of ``core_clk``. It falls
+at the third or fourth rising edge after ``rst_core_n`` falls, one cycle
+before the core logic enters reset, and rises at the fourth or fifth rising
+edge after ``rst_core_n`` rises (counted from the first edge at which the reset
+synchronizer holds a sampled value, so a power-up from an unknown state is
+exempt for two edges). A word transferred before ``cfg_ready`` falls may be
+lost with the rest of its packet. A packet whose first word you send in the
+first cycle with ``cfg_ready`` high is parsed in full. A lane writes no word
+from the edge at which its reset or the core reset takes effect, and ignores
+valid for 16 lane cycles after the reset ends. What each reset alone does is in the
 specification's section on resets.

@@ -450,12 +450,15 @@ by a two-flop ``reset_sync`` in every domain that it clears, for its
 assertion as well as its release, so that logic which keeps running sees
 every reset change at an edge of its own clock. The ``reset_sync`` flops take
 the reset as data and have no asynchronous clear. No other flop sees a reset
-port, and every other flop resets synchronously. The clocks must run while a
-reset is asserted.
+port. Every other flop that has a reset resets synchronously. Flops behind a
+clock gate hold data that is loaded before use and have no reset, except the
+histogram bins, whose gate opens while the core is in reset. The clocks must
+run while a reset is asserted, so after a relock or at power-up a reset must be
+held for its minimum length of running clock edges.
 
 The core reset passes a third flop before it reaches the core logic. The
-``cfg_ready`` flop is cleared by the second stage, so ``cfg_ready`` falls one
-cycle before the core logic enters reset, and the MAC sees it change only just
+``cfg_ready`` flop is cleared while the second or the third stage is asserted,
+so ``cfg_ready`` falls one cycle before the core logic enters reset, and the MAC sees it change only just
 after a rising edge of ``core_clk``. On release the core logic starts and
 ``cfg_ready`` rises at the same edge, two cycles after the second stage
 releases.
@@ -482,7 +485,11 @@ transferred at edge r + 4.
 
 Each lane reset goes through a ``reset_sync`` in its lane clock, which clears
 the lane's write side, and one in ``core_clk``, which clears the lane's read
-pointer and pointer synchronizer in ``lane_align``. The lane writes no word
+pointer and pointer synchronizer in ``lane_align``. The core reset also has a
+``reset_sync`` in every lane clock, and a lane's write side is cleared while
+either its own reset or the core reset is asserted. So after any reset every
+lane waits for valid low and a rise, and a rise of valid during a core reset
+is never written. The lane writes no word
 at the edge at which its own reset is first applied, or later, until the
 ignore period has passed. The core side stops reading before it can see the
 lane's pointer return to zero: it reads nothing from the cycle after its own
@@ -524,7 +531,7 @@ covers these needs with margin:
    * - ``rst_core_n``
      - ``cfg_ready`` falls one cycle ahead of the core logic. The parser, the
        queue, the parameters, the word time, the ONU valid bits and all core
-       state are cleared. The read pointers take the synchronized write
+       state are cleared, and so is every lane's write side. The read pointers take the synchronized write
        pointers for four cycles after the reset, so every FIFO reads empty,
        and the core is unaligned. A packet cut by the reset is lost, and the
        parser then waits for a word with ``cfg_first``, so a packet that the
