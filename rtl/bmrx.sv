@@ -14,6 +14,7 @@ module bmrx #(
     input  logic        lane2_valid,
     input  logic [31:0] cfg_data,
     input  logic        cfg_valid,
+    input  logic        cfg_first,
     input  logic        cfg_last,
     output logic        cfg_ready,
     output logic        dec_valid,
@@ -35,14 +36,26 @@ module bmrx #(
     output logic [10:0] scan_out
 );
 
+    logic port_reset_n;
     logic core_reset_n;
 
     // Synchronize the core reset
     reset_sync u_core_reset (
         .clk                  (core_clk),
         .reset_n              (rst_core_n),
-        .synchronized_reset_n (core_reset_n)
+        .synchronized_reset_n (port_reset_n)
     );
+
+    // Delay the core reset by one cycle
+    // The second stage clears cfg_ready first, so the MAC sees ready low in
+    // the cycle in which the core enters reset.
+    logic core_reset_third_stage;
+
+    always_ff @(posedge core_clk) begin
+        core_reset_third_stage <= port_reset_n;
+    end
+
+    assign core_reset_n = core_reset_third_stage;
 
     logic [455:0] fifo_entries;
     logic [11:0]  write_pointers_gray;
@@ -51,6 +64,7 @@ module bmrx #(
     lane_capture u_lane0 (
         .lane_clk           (lane0_clk),
         .lane_reset_n       (rst_lane0_n),
+        .core_reset_n       (rst_core_n),
         .lane_data          (lane0_data),
         .lane_valid         (lane0_valid),
         .fifo_entries       (fifo_entries[151:0]),
@@ -61,6 +75,7 @@ module bmrx #(
     lane_capture u_lane1 (
         .lane_clk           (lane1_clk),
         .lane_reset_n       (rst_lane1_n),
+        .core_reset_n       (rst_core_n),
         .lane_data          (lane1_data),
         .lane_valid         (lane1_valid),
         .fifo_entries       (fifo_entries[303:152]),
@@ -71,6 +86,7 @@ module bmrx #(
     lane_capture u_lane2 (
         .lane_clk           (lane2_clk),
         .lane_reset_n       (rst_lane2_n),
+        .core_reset_n       (rst_core_n),
         .lane_data          (lane2_data),
         .lane_valid         (lane2_valid),
         .fifo_entries       (fifo_entries[455:304]),
@@ -145,10 +161,11 @@ module bmrx #(
     ) u_burst (
         .clk                 (core_clk),
         .reset_n             (core_reset_n),
-        .port_reset_n        (rst_core_n),
+        .port_reset_n        (port_reset_n),
         .scan_en             (scan_en),
         .cfg_data            (cfg_data),
         .cfg_valid           (cfg_valid),
+        .cfg_first           (cfg_first),
         .cfg_last            (cfg_last),
         .cfg_ready           (cfg_ready),
         .stage0_valid        (stage0_valid),

@@ -9,6 +9,7 @@ module burst_ctrl #(
     input  logic         scan_en,
     input  logic [31:0]  cfg_data,
     input  logic         cfg_valid,
+    input  logic         cfg_first,
     input  logic         cfg_last,
     output logic         cfg_ready,
     input  logic         stage0_valid,
@@ -85,37 +86,35 @@ module burst_ctrl #(
 
     logic        ready_flop;
     logic        main_valid;
-    logic [32:0] main_word;
+    logic [33:0] main_word;
     logic        skid_valid;
-    logic [32:0] skid_word;
+    logic [33:0] skid_word;
     logic        accept;
     logic        take;
     logic        skid_valid_next;
 
-    logic ready_reset_n;
-
-    // Synchronize the core reset for the ready port alone
-    // The shared synchronized reset drives every core flop, which is far too slow for the port budget.
-    reset_sync u_ready_reset (
-        .clk                  (clk),
-        .reset_n              (port_reset_n),
-        .synchronized_reset_n (ready_reset_n)
-    );
-
-    // Drop ready at once in reset
-    assign cfg_ready = ready_flop && ready_reset_n;
+    // Drive ready from its own flop
+    // The synchronized port reset clears it one cycle before the core reset
+    // reaches the parser, so no word is taken as the core enters reset.
+    assign cfg_ready = ready_flop;
     assign accept = cfg_valid && cfg_ready;
 
     // Fill the skid entry only while the parser holds its word
     assign skid_valid_next = main_valid && !take && (skid_valid || accept);
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!port_reset_n || !reset_n) begin
             ready_flop <= 1'b0;
+        end else begin
+            ready_flop <= !skid_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            ready_flop <= !skid_valid_next;
             skid_valid <= skid_valid_next;
             if (take || !main_valid) begin
                 main_valid <= skid_valid || accept;
@@ -126,28 +125,25 @@ module burst_ctrl #(
     // Register the pins
     always_ff @(posedge clk) begin
         if (take || !main_valid) begin
-            main_word <= skid_valid ? skid_word : {cfg_last, cfg_data};
+            main_word <= skid_valid ? skid_word : {cfg_first, cfg_last, cfg_data};
         end
         if (accept && main_valid && !take) begin
-            skid_word <= {cfg_last, cfg_data};
+            skid_word <= {cfg_first, cfg_last, cfg_data};
         end
     end
 
     // Packet parser
+    // A word with cfg_first always opens a packet, so whatever a reset or an
+    // error cut off, the next packet is parsed in full.
 
-    typedef enum logic [1:0] {
-        PARSE_HEADER,
-        PARSE_BODY,
-        PARSE_DISCARD
-    } parse_state_t;
-
-    parse_state_t parse_state;
+    logic         in_packet;
     logic [7:0]   packet_opcode;
     logic [7:0]   packet_onu;
     logic [15:0]  packet_argument;
     logic [3:0]   body_count;
     logic [3:0]   body_final;
 
+    logic        word_first;
     logic        word_last;
     logic [31:0] word_data;
     logic [7:0]  header_opcode;
@@ -155,7 +151,10 @@ module burst_ctrl #(
     logic        header_single;
     logic [3:0]  header_final;
     logic        body_done;
+    logic        take_header;
+    logic        take_body;
 
+    assign word_first = main_word[33];
     assign word_last = main_word[32];
     assign word_data = main_word[31:0];
     assign header_opcode = word_data[31:24];
@@ -193,48 +192,32 @@ module burst_ctrl #(
     logic config_issue;
 
     // Hold the last word of a write until the memory takes it
-    assign config_request = main_valid && parse_state == PARSE_BODY && body_done && word_last
+    assign config_request = main_valid && !word_first && in_packet && body_done && word_last
                             && packet_opcode == OPCODE_WRITE_ONU;
     assign take = main_valid && (!config_request || config_issue);
+    assign take_header = take && word_first;
+    assign take_body = take && !word_first && in_packet;
 
     // Step through the packet
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            parse_state <= PARSE_DISCARD;
-        end else if (take) begin
-            case (parse_state)
-                PARSE_HEADER: begin
-                    if (!header_known || header_single || word_last) begin
-                        parse_state <= word_last ? PARSE_HEADER : PARSE_DISCARD;
-                    end else begin
-                        parse_state <= PARSE_BODY;
-                    end
-                end
-                PARSE_BODY: begin
-                    if (word_last) begin
-                        parse_state <= PARSE_HEADER;
-                    end else if (body_done) begin
-                        parse_state <= PARSE_DISCARD;
-                    end
-                end
-                default: begin
-                    if (word_last) begin
-                        parse_state <= PARSE_HEADER;
-                    end
-                end
-            endcase
+            in_packet <= 1'b0;
+        end else if (take_header) begin
+            in_packet <= header_known && !header_single && !word_last;
+        end else if (take_body && (word_last || body_done)) begin
+            in_packet <= 1'b0;
         end
     end
 
     // Keep the header fields
     always_ff @(posedge clk) begin
-        if (take && parse_state == PARSE_HEADER) begin
+        if (take_header) begin
             packet_opcode <= header_opcode;
             packet_onu <= word_data[23:16];
             packet_argument <= word_data[15:0];
             body_count <= 4'd1;
             body_final <= header_final;
-        end else if (take && parse_state == PARSE_BODY) begin
+        end else if (take_body) begin
             body_count <= body_count + 4'd1;
         end
     end
@@ -244,7 +227,7 @@ module burst_ctrl #(
     // Collect the snapshot words
     for (genvar w = 0; w < 8; w++) begin : g_buffer
         always_ff @(posedge clk) begin
-            if (take && parse_state == PARSE_BODY && packet_opcode == OPCODE_WRITE_ONU
+            if (take_body && packet_opcode == OPCODE_WRITE_ONU
                 && body_count == 4'(w + 1)) begin
                 write_buffer[32*w+:32] <= word_data;
             end
@@ -258,11 +241,11 @@ module burst_ctrl #(
     logic run_clear;
 
     // Act on complete packets
-    assign packet_complete = take && parse_state == PARSE_BODY && body_done && word_last;
+    assign packet_complete = take_body && body_done && word_last;
     assign run_set_time = packet_complete && packet_opcode == OPCODE_SET_TIME;
     assign run_burst = packet_complete && packet_opcode == OPCODE_BURST;
     assign run_set_param = packet_complete && packet_opcode == OPCODE_SET_PARAM;
-    assign run_clear = take && parse_state == PARSE_HEADER && header_opcode == OPCODE_CLEAR_ONU && word_last;
+    assign run_clear = take_header && header_opcode == OPCODE_CLEAR_ONU && word_last;
 
     logic [15:0] set_preamble_words;
     logic [3:0]  set_step_preamble;

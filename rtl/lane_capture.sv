@@ -3,6 +3,7 @@
 module lane_capture (
     input  logic         lane_clk,
     input  logic         lane_reset_n,
+    input  logic         core_reset_n,
     input  logic [17:0]  lane_data,
     input  logic         lane_valid,
     output logic [151:0] fifo_entries,
@@ -11,14 +12,27 @@ module lane_capture (
 
     localparam int LANE_IGNORE = 16;
 
+    logic lane_ready;
+    logic core_ready;
     logic reset_n;
 
     // Synchronize the lane reset
     reset_sync u_reset_sync (
         .clk                  (lane_clk),
         .reset_n              (lane_reset_n),
-        .synchronized_reset_n (reset_n)
+        .synchronized_reset_n (lane_ready)
     );
+
+    // Synchronize the core reset
+    // A core reset clears the write side too, so that a rise of valid during
+    // the core's reset or pointer copy is never written.
+    reset_sync u_core_reset_sync (
+        .clk                  (lane_clk),
+        .reset_n              (core_reset_n),
+        .synchronized_reset_n (core_ready)
+    );
+
+    assign reset_n = lane_ready && core_ready;
 
     logic [17:0] capture_data;
     logic        capture_valid;
@@ -70,7 +84,7 @@ module lane_capture (
     logic [3:0] write_pointer;
     logic [3:0] next_write_pointer;
 
-    assign write = armed && capture_valid;
+    assign write = reset_n && armed && capture_valid;
     assign first_word = !previous_valid;
     assign next_write_pointer = write_pointer + 4'd1;
 

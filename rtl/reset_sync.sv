@@ -9,16 +9,12 @@ module reset_sync (
     logic first_stage;
     logic second_stage;
 
-    // Assert at once, release after two edges
-    // These are the only flops of the design with an asynchronous clear.
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            first_stage <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage <= 1'b1;
-            second_stage <= first_stage;
-        end
+    // Take both edges of the reset as data
+    // No flop of the design has an asynchronous clear, so a reset reaches
+    // running logic only at an edge of its clock. The clock must run in reset.
+    always_ff @(posedge clk) begin
+        first_stage <= reset_n;
+        second_stage <= first_stage;
     end
 
     assign synchronized_reset_n = second_stage;
