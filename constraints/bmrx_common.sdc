@@ -52,7 +52,7 @@ set_false_path -hold -from [get_clocks lane2_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 set resets [get_ports {rst_core_n rst_lane0_n rst_lane1_n rst_lane2_n}]
-# Resets assert without a clock and release through reset_sync in each domain
+# Each reset is taken as data by a reset_sync in every domain that it clears
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
-# Reset assertion has no clock edge to hold against
+# A reset port has no clock edge to hold against
 set_false_path -hold -from $resets

@@ -1,8 +1,8 @@
 # BMRX scan flops
 
 # Swap each plain flop for its scan twin
-# The reset synchronizers have an asynchronous clear and no twin. The two
-# stages of each sync_2ff stay plain, since no chain may pass through them.
+# The stages of each reset_sync and sync_2ff, and the third stage of the core
+# reset, stay plain, since no chain may pass through a synchronizer.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain_pattern "^$::env(SCAN_PLAIN_FLOP)(x\[0-9\]+_ASAP7_75t_\[A-Z\]+)\$"
 set database [ord::get_db]
@@ -11,7 +11,7 @@ set kept 0
 foreach inst [$block getInsts] {
     if {![regexp $plain_pattern [[$inst getMaster] getName] -> size]} continue
     set name [$inst getName]
-    if {[regexp {(first|second)_stage} $name]} {
+    if {[regexp {(first|second|third)_stage} $name]} {
         incr kept
         continue
     }
