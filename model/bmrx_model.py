@@ -1,5 +1,7 @@
 # Witherod-BMRX reference model
 
+import bisect
+import itertools
 import sys
 
 KERNEL_SPAN = 3
@@ -128,54 +130,231 @@ def update_record(old_counts, live_counts):
 
 # Lane capture and alignment
 
-# The result tells, per lane word, whether the aligned core reads it and whether it is the flagged first word.
+LANE_FIFO_DEPTH = 8
+RESERVE_FILL = 2
+CROWDED_FILL = 7
+FLUSH_CYCLES = 4
+RESET_SHIFT_MAX = 6
+
+# Core cycles from a lane word's capture edge to the first read decision whose fill counts it. The lane
+# clocks lie within one period of each other, so the three delays differ by one cycle at most.
+POINTER_DELAYS = (4, 5, 6)
+
+# Reset synchronizer delays in cycles after the port edge: lane write side on and off, core side on and off
+RESET_DELAYS = ((1, 2, 3, 3), (3, 4, 4, 4), (1, 2, 4, 4), (3, 4, 3, 3))
+RESET_SHIFTS = (0, RESET_SHIFT_MAX)
+
+# Lane words around a reset in which the timing may decide where the reads stop
+RESET_WINDOW_EARLY = 8
+RESET_WINDOW_LATE = 16
+
+
+class LaneTiming:
+    def __init__(self, pointer_delays, shift=0, delays=RESET_DELAYS[0]):
+        self.pointer_delays = pointer_delays
+        self.shift = shift
+        self.lane_on, self.lane_off, self.core_on, self.core_off = delays
+
+    def __repr__(self):
+        return (f"pointer delays {self.pointer_delays}, reset shift {self.shift}, "
+                f"synchronizer delays {(self.lane_on, self.lane_off, self.core_on, self.core_off)}")
+
+
+def lane_timings(with_resets):
+    shifts = RESET_SHIFTS if with_resets else (0,)
+    delays = RESET_DELAYS if with_resets else RESET_DELAYS[:1]
+    for pointer_delays in itertools.product(POINTER_DELAYS, repeat=3):
+        if max(pointer_delays) - min(pointer_delays) > 1:
+            continue
+        for shift in shifts:
+            for reset_delays in delays:
+                yield LaneTiming(pointer_delays, shift, reset_delays)
+
+
+class LaneSchedule:
+    """What the core reads in one timing: (core cycle, lane word, first) per read, and the
+    core cycle from which each reset stops the reads."""
+
+    def __init__(self, reads, reset_cycles, timing):
+        self.reads = reads
+        self.reset_cycles = reset_cycles
+        self.timing = timing
+        self.words = {word: (cycle, first) for cycle, word, first in reads}
+
+    def key(self):
+        return tuple((word, first) for _, word, first in self.reads), tuple(
+            sum(1 for cycle, _, _ in self.reads if cycle < limit) for limit in self.reset_cycles)
+
+
+def in_any(intervals, cycle):
+    return any(begin <= cycle < end for begin, end in intervals)
+
+
+def simulate_lanes(valids, resets, timing):
+    count = len(valids)
+    cycles = count + 2 * LANE_FIFO_DEPTH + max(timing.pointer_delays)
+
+    # Reset intervals of each domain
+    lane_write_resets = [[] for _ in range(3)]
+    lane_read_resets = [[] for _ in range(3)]
+    core_resets = []
+    reset_cycles = []
+    for word, mask, length in resets:
+        fall = word + timing.shift
+        if mask & RESET_CORE:
+            core_resets.append((fall + timing.core_on + 1, fall + length + timing.core_off + 1))
+        for lane in range(3):
+            if mask & (2 << lane):
+                lane_write_resets[lane].append((fall + timing.lane_on, fall + length + timing.lane_off))
+                lane_read_resets[lane].append((fall + timing.core_on, fall + length + timing.core_off))
+        reset_cycles.append(fall + timing.core_on + (0 if mask & ~RESET_CORE else 1))
+
+    # Write side of each lane
+    # Words of one lane are kept per reset epoch, since a lane reset zeroes the write pointer.
+    epochs = []
+    epoch_starts = []
+    for lane in range(3):
+        lists = [[]]
+        starts = [0]
+        resetting = False
+        ignoring = False
+        ignore_count = 0
+        armed = True
+        previous_valid = False
+        for word in range(cycles):
+            if in_any(lane_write_resets[lane], word):
+                if not resetting:
+                    lists.append([])
+                    starts.append(word)
+                resetting = True
+                ignoring = True
+                ignore_count = 0
+                armed = False
+                previous_valid = True
+                continue
+            resetting = False
+            valid = bool(valids[word][lane]) if word < count else False
+            if armed and valid:
+                lists[-1].append((word, not previous_valid))
+            if not ignoring and not valid:
+                armed = True
+            previous_valid = valid
+            if ignoring:
+                ignore_count += 1
+                if ignore_count == LANE_IGNORE:
+                    ignoring = False
+        epochs.append(lists)
+        epoch_starts.append(starts)
+
+    def visible(lane, cycle):
+        seen = cycle - timing.pointer_delays[lane]
+        epoch = bisect.bisect_right(epoch_starts[lane], seen) - 1
+        words = epochs[lane][max(epoch, 0)]
+        return max(epoch, 0), bisect.bisect_right(words, (seen, True))
+
+    # Read side in the core
+    reads = []
+    read_index = [0, 0, 0]
+    read_epoch = [0, 0, 0]
+    aligned = False
+    flush_ends = [end + FLUSH_CYCLES for _, end in core_resets]
+    for cycle in range(cycles):
+        ready = [not in_any(lane_read_resets[lane], cycle) for lane in range(3)]
+        fills = [0, 0, 0]
+        heads = [None, None, None]
+        for lane in range(3):
+            epoch, written = visible(lane, cycle)
+            if not ready[lane]:
+                read_index[lane] = 0
+                read_epoch[lane] = epoch
+                continue
+            if epoch != read_epoch[lane]:
+                raise ValueError(f"{timing}: lane {lane} pointer reset reaches a running read side at cycle {cycle}")
+            fills[lane] = written - read_index[lane]
+            if fills[lane] > LANE_FIFO_DEPTH:
+                raise ValueError(f"{timing}: lane {lane} FIFO overruns at cycle {cycle}")
+            if fills[lane]:
+                heads[lane] = epochs[lane][epoch][read_index[lane]]
+
+        # Follow the write pointers in and after a core reset
+        if in_any(core_resets, cycle) or any(end - FLUSH_CYCLES <= cycle < end for end in flush_ends):
+            for lane in range(3):
+                if ready[lane]:
+                    read_index[lane] += fills[lane]
+            aligned = False
+            continue
+
+        flags = [head is not None and head[1] for head in heads]
+        if aligned:
+            keep = (all(ready) and all(fill >= 1 for fill in fills) and all(fill <= CROWDED_FILL for fill in fills)
+                    and (all(flags) or not any(flags)))
+            if not keep:
+                aligned = False
+                continue
+            first = False
+        else:
+            start = (all(ready) and all(flags) and all(fill >= RESERVE_FILL for fill in fills)
+                     and all(fill < CROWDED_FILL for fill in fills))
+            if not start:
+                for lane in range(3):
+                    if ready[lane] and fills[lane] and (not flags[lane] or fills[lane] >= CROWDED_FILL):
+                        read_index[lane] += 1
+                continue
+            aligned = True
+            first = True
+
+        # Read one word from every lane
+        # A valid gap that the reserve hides is read through, which the interface forbids.
+        words = {head[0] for head in heads}
+        if len(words) != 1:
+            raise ValueError(f"{timing}: lanes read words {sorted(words)} together at cycle {cycle}")
+        word = heads[0][0]
+        if not first and word != reads[-1][1] + 1:
+            raise ValueError(f"{timing}: the core reads through a valid gap before lane word {word}")
+        reads.append((cycle, word, first))
+        for lane in range(3):
+            read_index[lane] += 1
+    return LaneSchedule(reads, reset_cycles, timing)
+
+
+def check_schedule(schedule, reference, resets):
+    """A schedule may read less than the reference only in the reads that a reset stops."""
+    windows = [(word - RESET_WINDOW_EARLY, word + RESET_WINDOW_LATE) for word, _, _ in resets]
+    for word in sorted(set(schedule.words) | set(reference.words)):
+        if any(begin <= word < end for begin, end in windows):
+            if word in schedule.words and word not in reference.words:
+                return f"lane word {word} is read only at {schedule.timing}"
+            continue
+        if schedule.words.get(word, (0, None))[1] != reference.words.get(word, (0, None))[1]:
+            return f"lane word {word} is read differently at {schedule.timing} and at {reference.timing}"
+    return None
+
+
+def check_valid_rule(valids, resets, schedule):
+    for cycle, word, first in schedule.reads:
+        if not first:
+            continue
+        low = valids[max(0, word - VALID_LOW_AFTER_RESET):word]
+        if word >= VALID_LOW_AFTER_RESET and any(any(valid) for valid in low):
+            raise ValueError(f"lane word {word}: valid rises after less than {VALID_LOW_AFTER_RESET} low words")
+        ends = [due + length + RESET_SHIFT_MAX for due, _, length in resets if due < word]
+        if ends and word < max(ends) + VALID_LOW_AFTER_RESET:
+            raise ValueError(f"lane word {word}: valid rises too soon after a reset")
+
 
 def lane_align(valids, resets):
-    count = len(valids)
-    read = [False] * count
-    first = [False] * count
-    resets_at = {}
-    for word, mask, length in resets:
-        resets_at.setdefault(word, []).append((mask, length))
-
-    # initial reset of every domain before lane word 0
-    ignore_end = [LANE_IGNORE] * 3
-    armed = [False] * 3
-    core_ready = 0
-    aligned = False
-    previous = (0, 0, 0)
-    last_reset_end = 0
-
-    for word in range(count):
-        for mask, length in resets_at.get(word, ()):
-            aligned = False
-            last_reset_end = word + length
-            if mask & RESET_CORE:
-                core_ready = max(core_ready, word + length)
-            for lane in range(3):
-                if mask & (2 << lane):
-                    ignore_end[lane] = word + length + LANE_IGNORE
-                    armed[lane] = False
-
-        valid = valids[word]
-        for lane in range(3):
-            if word >= ignore_end[lane] and not valid[lane]:
-                armed[lane] = True
-
-        if aligned and not all(valid):
-            aligned = False
-        if not aligned:
-            rises = [valid[lane] and not previous[lane] for lane in range(3)]
-            if any(rises) and not all(rises):
-                raise ValueError(f"lane word {word}: valid rises on some lanes only")
-            if all(rises) and all(armed) and word >= core_ready:
-                if word < last_reset_end + VALID_LOW_AFTER_RESET:
-                    raise ValueError(f"lane word {word}: valid rises too soon after a reset")
-                aligned = True
-                first[word] = True
-        read[word] = aligned
-        previous = valid
-    return read, first
+    schedules = {}
+    for timing in lane_timings(bool(resets)):
+        schedule = simulate_lanes(valids, resets, timing)
+        schedules.setdefault(schedule.key(), schedule)
+    schedules = list(schedules.values())
+    reference = max(schedules, key=lambda schedule: len(schedule.reads))
+    for schedule in schedules:
+        problem = check_schedule(schedule, reference, resets)
+        if problem:
+            raise ValueError(problem)
+    check_valid_rule(valids, resets, reference)
+    return reference, schedules
 
 
 # Burst controller records
@@ -232,7 +411,6 @@ class BlockModel:
 
     def reset_core(self):
         self.kept_store = set()
-        self.discarding = True
         self.packet = []
         self.parameters = list(PARAMETER_RESETS)
         self.word_time = 0
@@ -246,33 +424,32 @@ class BlockModel:
 
     # Configuration parser
 
-    def configuration_word(self, data, last, lane_word):
-        if self.discarding:
-            if last:
-                self.discarding = False
-                self.trace.append((lane_word, "discard", "up to cfg_last"))
-            return
-        self.packet.append(data)
-        opcode = self.packet[0] >> 24
-        if opcode not in PACKET_WORDS:
-            self.discard(last, lane_word, "unknown opcode")
-            return
-        words = PACKET_WORDS[opcode]
-        if len(self.packet) < words:
-            if last:
-                self.discard(last, lane_word, "early cfg_last")
+    def configuration_word(self, data, first, last, lane_word):
+        # Begin a packet at cfg_first
+        if first:
+            if self.packet:
+                self.trace.append((lane_word, "discard", "cfg_first inside a packet"))
+            self.packet = [data]
+        elif self.packet:
+            self.packet.append(data)
+        else:
+            self.trace.append((lane_word, "discard", "word outside a packet"))
             return
         if not last:
-            self.discard(last, lane_word, "missing cfg_last")
             return
+
+        # End the packet at cfg_last
         packet = self.packet
         self.packet = []
-        self.execute(packet, lane_word)
-
-    def discard(self, last, lane_word, reason):
-        self.trace.append((lane_word, "discard", reason))
-        self.packet = []
-        self.discarding = not last
+        opcode = packet[0] >> 24
+        if opcode not in PACKET_WORDS:
+            self.trace.append((lane_word, "discard", "unknown opcode"))
+        elif len(packet) < PACKET_WORDS[opcode]:
+            self.trace.append((lane_word, "discard", "early cfg_last"))
+        elif len(packet) > PACKET_WORDS[opcode]:
+            self.trace.append((lane_word, "discard", "late cfg_last"))
+        else:
+            self.execute(packet, lane_word)
 
     def execute(self, packet, lane_word):
         header = packet[0]
@@ -588,9 +765,10 @@ class BlockModel:
         elif burst is not None and burst.running():
             burst.cut = True
         self.deliver_gradients(self.read_count)
-        self.barrier()
 
     def reset_event(self, mask, lane_word):
+        if mask & RESET_CORE and self.packet:
+            self.trace.append((lane_word, "discard", "packet cut by the core reset"))
         if mask & RESET_CORE:
             self.reset_core()
             self.trace.append((lane_word, "core_reset", mask))
@@ -600,23 +778,51 @@ class BlockModel:
 
     # Whole case
 
-    def run(self, lane_words, events, notes):
+    def run(self, lane_words, events, notes, schedule=None):
         valids = [tuple((word >> (54 + lane)) & 1 for lane in range(3)) for word in lane_words]
         resets = [(event >> 48, event & 0xF, (event >> 8) & 0xFF)
                   for event in events if (event >> 33) & 0x7 == EVENT_RESET]
-        read, first = lane_align(valids, resets)
-        self.read = read
+        others = []
+        if schedule is None:
+            schedule, schedules = lane_align(valids, resets)
+            others = [other for other in schedules if other is not schedule]
+        self.read = [word in schedule.words for word in range(len(lane_words))]
+        reads = schedule.reads
 
         next_event = 0
+        next_read = 0
+        reset_number = 0
         aligned = False
-        for lane_word, word in enumerate(lane_words):
+
+        # Take the next read, first losing the alignment where it broke
+        def take_read():
+            nonlocal next_read, aligned
+            cycle, word, first = reads[next_read]
+            next_read += 1
+            if aligned and first:
+                self.lose_alignment(word)
+            aligned = True
+            precursor = 0
+            if next_read < len(reads):
+                following_cycle, following, following_first = reads[next_read]
+                if following == word + 1 and following_cycle == cycle + 1 and not following_first:
+                    precursor = (lane_words[following] & 0x3F) - 32
+            codes = [(lane_words[word] >> (6 * j)) & 0x3F for j in range(9)]
+            self.aligned_word(word, codes, first, precursor, notes[word])
+
+        for lane_word in range(len(lane_words)):
             while next_event < len(events) and events[next_event] >> 48 <= lane_word:
                 event = events[next_event]
                 next_event += 1
                 kind = (event >> 33) & 0x7
                 if kind == EVENT_CONFIG:
-                    self.configuration_word(event & 0xFFFFFFFF, (event >> 32) & 1, lane_word)
+                    self.configuration_word(event & 0xFFFFFFFF, (event >> 36) & 1, (event >> 32) & 1, lane_word)
                 elif kind == EVENT_RESET:
+                    # Take the words read before the reset stops the reads
+                    limit = schedule.reset_cycles[reset_number]
+                    reset_number += 1
+                    while next_read < len(reads) and reads[next_read][0] < limit:
+                        take_read()
                     if aligned:
                         if event & RESET_CORE:
                             self.live = None
@@ -626,22 +832,70 @@ class BlockModel:
                 else:
                     raise ValueError(f"event {next_event - 1}: unknown kind {kind}")
 
-            if aligned and not read[lane_word]:
+            if next_read < len(reads) and reads[next_read][1] == lane_word:
+                take_read()
+            elif aligned:
                 self.lose_alignment(lane_word)
-            aligned = read[lane_word]
-            if not aligned:
-                continue
-
-            codes = [(word >> (6 * j)) & 0x3F for j in range(9)]
-            following = lane_word + 1
-            if following < len(lane_words) and read[following] and not first[following]:
-                precursor = (lane_words[following] & 0x3F) - 32
-            else:
-                precursor = 0
-            self.aligned_word(lane_word, codes, first[lane_word], precursor, notes[lane_word])
+                aligned = False
 
         self.expected.append(KIND_END << 82)
+
+        # Check that the expected stream holds at every other timing
+        for other in others:
+            model = BlockModel(self.kernel_span, self.loop_words)
+            seen = model.run(lane_words, events, notes, other)
+            problem = stream_problem(self.expected, seen)
+            if problem:
+                raise ValueError(f"at {other.timing}: {problem}")
         return self.expected
+
+
+# Stream comparison
+
+def words_and_cut(segment):
+    if segment and (segment[-1] >> 82) & 3 == KIND_CUT:
+        return segment[:-1], segment[-1]
+    return segment, None
+
+
+def stream_problem(expected, seen):
+    """Tell why a stream that the block could send fails the barrier rule of the expected stream."""
+    def segments(stream):
+        result = [[]]
+        for line in stream:
+            kind = (line >> 82) & 3
+            if kind == KIND_BARRIER:
+                result.append([])
+            elif kind != KIND_END:
+                result[-1].append(line)
+        return result
+
+    expected_segments = segments(expected)
+    seen_segments = segments(seen)
+    if len(expected_segments) != len(seen_segments):
+        return f"{len(seen_segments)} segments against {len(expected_segments)} expected"
+    last_segment = len(expected_segments) - 1
+    for number, (wanted, got) in enumerate(zip(expected_segments, seen_segments)):
+        if number == last_segment:
+            if wanted != got:
+                return "the last segment differs"
+            continue
+        wanted_words, _ = words_and_cut(wanted)
+        got_words, got_cut = words_and_cut(got)
+        if len(got_words) > len(wanted_words):
+            return f"segment {number} has more words than expected"
+        for index, word in enumerate(got_words):
+            # The last word before a stop may differ in symbol 8 and its reliability
+            if index == len(got_words) - 1 and len(got_words) < len(wanted_words):
+                mask = ~((0x3 << 16) | (0xF << 50))
+                same = word & mask == wanted_words[index] & mask
+            else:
+                same = word == wanted_words[index]
+            if not same:
+                return f"segment {number} differs at word {index}"
+        if got_cut is not None and got_words and (got_cut >> 72) & 0xFF != (got_words[-1] >> 72) & 0xFF:
+            return f"segment {number} has a cut marker of another ONU"
+    return None
 
 
 def symbol_error_rate(expected):

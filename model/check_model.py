@@ -8,9 +8,9 @@ import sys
 sys.dont_write_bytecode = True
 
 import bmrx_model
-from bmrx_model import (KERNEL_SPAN, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, BlockModel, default_snapshot,
-                        divide_toward_zero, pack_snapshot, sat, symbol_error_rate, unpack_snapshot,
-                        update_record)
+from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, BlockModel,
+                        default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat, stream_problem,
+                        symbol_error_rate, unpack_snapshot, update_record)
 import make_cases
 
 RATE_LIMIT = 1e-3
@@ -45,6 +45,40 @@ def check_arithmetic():
         same = (again.h, again.q, again.means, again.offset, again.thresholds) == (
             snapshot.h, snapshot.q, snapshot.means, snapshot.offset, snapshot.thresholds)
         check(same, f"snapshot packs and unpacks at KERNEL_SPAN {span}")
+
+
+def check_lanes():
+    def valids(lane, early):
+        valid = [0, 0, 0]
+        valid[lane] = 1
+        return [(0, 0, 0)] * 48 + [tuple(valid)] * early + [(1, 1, 1)] * 20 + [(0, 0, 0)] * 32 + [(1, 1, 1)] * 40
+
+    # Align nothing before the common rise
+    for lane, early in ((2, 8), (0, 8), (1, 12)):
+        schedule, _ = lane_align(valids(lane, early), [])
+        firsts = [word for _, word, first in schedule.reads if first]
+        check(firsts == [48 + early + 52], f"lane {lane} rising {early} words early aligns only at the common rise")
+
+    # Refuse a lead that the clock phases decide
+    try:
+        lane_align(valids(2, 5), [])
+        refused = False
+    except ValueError as error:
+        refused = True
+        print(f"     {error}")
+    check(refused, "a lane rising 5 words early stops the model")
+
+
+def check_barrier_rule():
+    expected = make_cases.build(make_cases.case_reset_cycles)[2]
+    barrier = expected.index(KIND_BARRIER)
+    check(stream_problem(expected, expected) is None, "reset_cycles accepts its own stream")
+    shorter = expected[:barrier - 3] + expected[barrier:]
+    check(stream_problem(expected, shorter) is None, "a stream that stops early before a barrier is accepted")
+    longer = expected[:barrier] + [expected[barrier - 1]] + expected[barrier:]
+    check(stream_problem(expected, longer) is not None, "a stream with an extra word before a barrier is refused")
+    missing = expected[:-2] + [KIND_END << 82]
+    check(stream_problem(expected, missing) is not None, "a stream without its last word is refused")
 
 
 def check_case_files(model_options):
@@ -87,6 +121,9 @@ def main():
     check_arithmetic()
     print(f"checking the case files against the model {model_options}", flush=True)
     check_case_files(model_options)
+    print("checking lane alignment and the barrier rule", flush=True)
+    check_lanes()
+    check_barrier_rule()
     print("checking the symbol error rate", flush=True)
     check_rate(model_options)
     print("checking that wrong settings change the stream", flush=True)
