@@ -54,6 +54,7 @@ module reset_x_tb;
         .lane2_valid     (1'b0),
         .cfg_data        (32'd0),
         .cfg_valid       (1'b0),
+        .cfg_first       (1'b0),
         .cfg_last        (1'b0),
         .cfg_ready       (cfg_ready),
         .dec_valid       (dec_valid),
