@@ -12,7 +12,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Configuration stream from the MAC
-set configuration_inputs [get_ports {cfg_data[*] cfg_valid cfg_last}]
+set configuration_inputs [get_ports {cfg_data[*] cfg_valid cfg_first cfg_last}]
 set_input_delay {*}$core_outside -max 390 $configuration_inputs
 set_input_delay {*}$core_outside -min 0 $configuration_inputs
 set_output_delay {*}$core_outside -max 390 [get_ports cfg_ready]

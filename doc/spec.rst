@@ -502,8 +502,9 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 8 cycles of every clock that it
-clears: ``rst_core_n`` for 8 ``core_clk`` cycles, and ``rst_laneN_n`` for 8
-cycles of ``laneN_clk`` and 8 of ``core_clk``. The synchronizer may lose one
+clears: ``rst_core_n`` for 8 cycles of ``core_clk`` and of every lane clock,
+since it also clears the lanes' write sides, and ``rst_laneN_n`` for 8 cycles
+of ``laneN_clk`` and 8 of ``core_clk``. The synchronizer may lose one
 sample to metastability at each edge of the reset, so an internal reset lasts
 between L - 1 and L + 1 cycles for a port pulse of L cycles. The length
 covers these needs with margin:
