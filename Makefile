@@ -76,9 +76,9 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/bmrx/gds.py
 	klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(RESULTS_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the signed layout, reduced for the README
-doc/layout/bmrx.png: $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.tcl
+doc/layout/bmrx.png: $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py
 	@mkdir -p doc/layout
-	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png openroad -exit -no_splash flow/bmrx/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png klayout -zz -r flow/bmrx/image.py
 	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 $@
 
 # Floorplan and scan targets on the placed layout
@@ -156,3 +156,6 @@ reset-x-check: $(RESET_X_RTL) tb/reset_x_tb.sv
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/final.v
 equivalence: $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/equivalence_job.yaml scripts/remove_port.py
 	$(run_equivalence)
+
+# Lane report and hand-off views
+include flow/bmrx/handoff.mk
