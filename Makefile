@@ -110,16 +110,21 @@ signoff-run: $(LAYOUT_DEF)
 
 # Whole sign-off from the sources: layout to GDS, extraction, ECO, the
 # sign-off run on the repaired layout, and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds
 	signoff run signoff/bmrx.toml --only parasitics --out build/signoff_slack
 	$(MAKE) eco SIGNOFF_OUT=build/signoff_slack
-	signoff run signoff/bmrx.toml -D layout=eco --out build/signoff_release
+	signoff run signoff/bmrx.toml -D layout=eco --out build/signoff_release $(SIGNOFF_FLAGS)
 	$(MAKE) checks LAYOUT=eco
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check SCAN_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) reset-x-check
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
+	$(MAKE) lane-report
+	$(MAKE) handoff
+	$(MAKE) image LAYOUT=eco
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 
