@@ -270,6 +270,19 @@ def case_config_race():
     case.burst(3, 100)
     case.burst(12, 160)
     case.idle(32)
+
+    # Hold a write's last word behind a store while the next packet arrives
+    # The store of a qualifying burst takes the memory in the cycle after the next start, so the last word
+    # of a WRITE_ONU that meets that cycle waits, and the BURST header behind it goes into the skid buffer.
+    # The write comes at eight offsets around the start so that one meets that cycle at any lane phase.
+    onus = (7, 12)
+    start_word, start = case.burst(7, 100)
+    for k, offset in enumerate(range(-5, 3)):
+        onu = onus[(k + 1) % 2]
+        case.write_onu(start_word + offset, 40 + k, first)
+        case.burst_entry(start_word + offset, onu, 100, start + 100)
+        start_word, start = case.burst(onu, 100, entry=False)
+    case.idle(32)
     return case
 
 
@@ -348,6 +361,22 @@ def case_map_errors():
     # Show that the parser recovered
     case.burst(12, 160)
     case.idle(32)
+
+    # Drop a stray word with cfg_last after a header that has cfg_last
+    # A parser that opened a packet here would take the stray word as REL_SHIFT 0.
+    due = case.word
+    case.packet(due, [(SET_PARAM << 24) | (REL_SHIFT << 8)])
+    case.packet(due, [0], first=False)
+
+    # Discard an unknown parameter with a large value
+    # Taken as MIN_LEVEL_COUNT, it would keep ONU 3 from being stored, and its third burst would start from
+    # the default snapshot.
+    case.set_param(due, 8, 0xFFFF)
+    case.idle(64)
+    case.burst(3, 160)
+    case.burst(12, 160)
+    case.burst(3, 160)
+    case.idle(32)
     return case
 
 
@@ -425,6 +454,38 @@ def case_resets():
     case.idle(64)
     case.burst(3, 150)
     case.idle(32)
+
+    # Reset lane 0 in mid-burst and the core two words later
+    # The burst's cut marker then sits in stage 2 of the output as the core reset reaches it, and the reset
+    # must clear it there.
+    start_word, _ = case.burst(12, 100)
+    due = start_word + 60
+    case.cut_back(due + VALID_AFTER_RESET)
+    case.reset(due, 0x2, 8)
+    case.reset(due + 2, RESET_CORE_ONLY, 8)
+    case.low(64)
+    case.set_time(due + 2 + CORE_RESET_PACKET_DELAY, time)
+    case.idle(64)
+    case.burst(3, 150)
+    case.idle(20)
+
+    # Reset one lane just before valid rises on all lanes
+    # That lane ignores valid until it has been low again, so the core aligns on nothing in the stretch, and
+    # the word time stays at 0 from the core reset before it. The core reset also clears every write pointer.
+    for lane in range(3):
+        case.low(16)
+        due = case.word
+        case.reset(due, RESET_CORE_ONLY, 8)
+        case.burst_entry(due + CORE_RESET_PACKET_DELAY, 3, 100, 20)
+        lane_due = due + 32
+        case.low(lane_due + 8 - case.word)
+        case.reset(lane_due, 2 << lane, 8)
+        case.lane_words(40, (1, 1, 1))
+        case.low(48)
+        case.idle(20)
+        case.burst(3, 100, entry=False)
+        case.idle(20)
+    case.idle(12)
     return case
 
 
@@ -548,6 +609,15 @@ def case_lanes_apart():
         case.burst(12 if lane == 2 else 7, 100)
         case.idle(8)
     case.idle(24)
+
+    # Raise valid on lane 2 alone for eight words
+    # Its flagged head must go at a fill of 7, or it would still wait there at the next common rise.
+    case.gap(40, case.time + 1000)
+    case.lane_words(8, (0, 0, 1))
+    case.low(32)
+    case.idle(20)
+    case.burst(12, 100)
+    case.idle(24)
     return case
 
 
@@ -559,6 +629,17 @@ def case_phases():
     case.idle(20)
     case.burst(3, 300)
     case.burst(3, 400)
+    case.idle(32)
+
+    # End a valid stretch two words past a multiple of four
+    # Each low bit of the synchronized Gray pointer then decides whether the next rise is seen.
+    case.gap(48, 200000)
+    case.idle(20)
+    case.burst(3, 122)
+    case.idle(20)
+    case.gap(48, 210000)
+    case.idle(20)
+    case.burst(3, 200)
     case.idle(32)
     return case
 
