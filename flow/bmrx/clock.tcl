@@ -119,6 +119,30 @@ foreach inst $srams {
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s clk by %s on %s, leaf %.1f um away" [$inst getName] $name [$branch getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Clock the cfg_ready flop from a branch of its own
+# The tree builder balances it with the gated registers, a few ps after the
+# mean arrival, which the cfg_ready budget does not allow for. A buffer beside
+# it, on the net above its leaf where the clock gates also take their clock,
+# brings it level with the dec_* flops.
+set ready_flops {}
+foreach inst [$block getInsts] {
+    if {[string match {u_burst.ready_flop*} [$inst getName]]} { lappend ready_flops $inst }
+}
+if {[llength $ready_flops] != 1} { error "clock: found [llength $ready_flops] instances of u_burst.ready_flop" }
+set ready [lindex $ready_flops 0]
+set ready_pin [$ready findITerm CLK]
+set ready_leaf [$ready_pin getNet]
+if {![ungated_leaf $ready_leaf]} { error "clock: [$ready getName] is not on an ungated leaf" }
+foreach iterm [$ready_leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set ready_branch [[[$iterm getInst] findITerm A] getNet] }
+}
+$ready_pin disconnect
+$ready_pin connect $ready_branch
+lassign [$ready getLocation] x y
+insert_buffer -net [$ready_branch getName] -load_pins [list [$ready getName]/CLK] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_ready -net_name clock_ready_net
+puts "clock: [$ready getName] clocked by clock_ready on [$ready_branch getName], off [$ready_leaf getName]"
 detailed_placement
 
 # Read the constraints again on the built tree

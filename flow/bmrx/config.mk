@@ -39,6 +39,12 @@ export CORE_WIDTH ?= 222.264
 export CORE_HEIGHT ?= 148.230
 export CORE_MARGIN = 2.16
 export MACRO_NAME = fakeram_256x64
+# The layout and its GDS take a copy of the macro's LEF, written by the
+# floorplan, whose supply stripes start 48 nm beyond the pins as the GDS draws
+# them, on the 24 nm grid of M4.
+export MACRO_LEF = $(RESULTS_DIR)/$(MACRO_NAME).lef
+export MACRO_PIN_DEPTH = 0.048
+export MACRO_STRIPE_START = 0.096
 export MACRO_CHANNEL = 6
 export MACRO_EDGE_GAP = 8
 export MACRO_TRACK_PITCH = 0.048

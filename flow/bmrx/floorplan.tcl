@@ -2,9 +2,37 @@
 
 source flow/lib/stage.tcl
 
+# Copy the SRAM abstract with its supply stripes pulled back
+# The SRAM ships no layout, so the GDS draws it from this abstract. Each M4
+# supply stripe ends 24 nm from the signal pin on its own track and on the
+# next one, which the router accepts and the DRC deck does not (40 nm). The
+# copy starts the stripes at MACRO_STRIPE_START, 48 nm beyond the pins as the
+# GDS draws them, and the layout and its GDS are made with it.
+set macro_source [lsearch -inline $::env(ADDITIONAL_LEFS) */$::env(MACRO_NAME).lef]
+set stream [open $macro_source]
+set lines [split [read $stream] \n]
+close $stream
+set copy {}
+set pin ""
+set shortened 0
+foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)\s*$} $line -> name]} { set pin $name }
+    if {[regexp {^\s*END (\S+)\s*$} $line -> ended] && $ended eq $pin} { set pin "" }
+    if {$pin in {VDD VSS} && [regsub {^(\s*RECT )0\.048 } $line "\\1$::env(MACRO_STRIPE_START) " line]} {
+        incr shortened
+    }
+    lappend copy $line
+}
+if {$shortened == 0} { error "floorplan: no supply stripe of $macro_source starts at 0.048 um" }
+file mkdir $build
+set stream [open $::env(MACRO_LEF) w]
+puts -nonewline $stream [join $copy \n]
+close $stream
+puts "floorplan: wrote $::env(MACRO_LEF), $shortened supply stripes from $::env(MACRO_STRIPE_START) um"
+
 # Read the synthesized netlist
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+foreach lef [concat $::env(SC_LEF) [lsearch -all -inline -not $::env(ADDITIONAL_LEFS) $macro_source] $::env(MACRO_LEF)] {
     read_lef $lef
 }
 read_libraries

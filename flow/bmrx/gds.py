@@ -45,6 +45,19 @@ def copy_pins_to_drawing(layout, cell):
     return copied
 
 
+def deepen_pins(layout, cell, depth):
+    """Draw each M4 pin on the macro's west edge at least this deep."""
+    drawing = layout.layer(METALS["M4"], DRAWING)
+    reach = int(round(depth / layout.dbu))
+    deepened = 0
+    for shape in list(cell.shapes(drawing).each()):
+        box = shape.bbox()
+        if shape.is_box() and box.left == 0 and box.width() < reach:
+            shape.box = pya.Box(0, box.bottom, reach, box.top)
+            deepened += 1
+    return deepened
+
+
 def macro_layout(lef, name):
     """Draw a macro's pins and outline from its LEF, for a macro that ships no GDS."""
     layout = pya.Layout()
@@ -53,7 +66,14 @@ def macro_layout(lef, name):
     if cell is None:
         sys.exit(f"gds: {lef} has no macro {name}")
     copied = copy_pins_to_drawing(layout, cell)
-    print(f"gds: {name} drawn from its LEF, {copied} pin shapes on the drawing layers", flush=True)
+
+    # The abstract's pins are 24 nm deep, under the deck's 44 nm M4 width, and
+    # no wire widens the pin of an unused output. Their metal is drawn deeper,
+    # under the obstruction that keeps the router out, and the pin shapes stay.
+    depth = float(setting("MACRO_PIN_DEPTH"))
+    deepened = deepen_pins(layout, cell, depth)
+    print(f"gds: {name} drawn from its LEF, {copied} pin shapes on the drawing layers, "
+          f"{deepened} of them drawn {depth * 1000:.0f} nm deep", flush=True)
     return layout
 
 
@@ -61,11 +81,14 @@ def main():
     results = setting("RESULTS_DIR")
     design = setting("DESIGN_NAME")
     stem = os.environ.get("GDS_STEM", "final")
-    lefs = [setting("TECH_LEF")] + setting("SC_LEF").split() + setting("ADDITIONAL_LEFS").split()
 
-    # Draw the SRAM from its LEF
+    # Draw the SRAM from the copy of its LEF that the layout was made with
     macro_name = setting("MACRO_NAME")
-    macro_lef = next(path for path in setting("ADDITIONAL_LEFS").split() if path.endswith(f"{macro_name}.lef"))
+    macro_lef = setting("MACRO_LEF")
+    if not os.path.exists(macro_lef):
+        sys.exit(f"gds: {macro_lef} is missing; the floorplan writes it")
+    others = [path for path in setting("ADDITIONAL_LEFS").split() if not path.endswith(f"/{macro_name}.lef")]
+    lefs = [setting("TECH_LEF")] + setting("SC_LEF").split() + others + [macro_lef]
     macro_gds = os.path.join(results, f"{macro_name}.gds")
     macro_layout(macro_lef, macro_name).write(macro_gds)
     print(f"gds: wrote {macro_gds}", flush=True)

@@ -64,7 +64,7 @@ foreach {west east} $row_order {
         set configuration_middle $middle
     }
 }
-set names [concat [bus_bits cfg_data 32] cfg_valid cfg_last cfg_ready]
+set names [concat [bus_bits cfg_data 32] cfg_valid cfg_first cfg_last cfg_ready]
 set configuration_step 0.144
 set left [expr {$configuration_middle - ([llength $names] - 1) * $configuration_step / 2.0}]
 place_row $names $left $die_top $configuration_step
