@@ -123,11 +123,13 @@ module burst_ctrl #(
     end
 
     // Register the pins
+    // The skid entry takes the pins in every cycle in which it is empty, so
+    // cfg_valid drives no register enable and keeps its short port budget.
     always_ff @(posedge clk) begin
         if (take || !main_valid) begin
             main_word <= skid_valid ? skid_word : {cfg_first, cfg_last, cfg_data};
         end
-        if (accept && main_valid && !take) begin
+        if (!skid_valid) begin
             skid_word <= {cfg_first, cfg_last, cfg_data};
         end
     end
