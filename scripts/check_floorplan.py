@@ -393,7 +393,7 @@ def check_chains(checker, design, cells):
             seen.add(flop)
             length += 1
             domains.add(clock_domain(design, cells, flop, drivers))
-            if re.search(r"(first|second)_stage", flop):
+            if re.search(r"(first|second|third)_stage", flop):
                 problems.append(f"{flop} is a synchronizer stage")
             net = design["pin_nets"].get((flop, "QN"))
         ends = design["pins"].get(f"scan_out[{chain}]", {}).get("net") in reached
