@@ -625,10 +625,104 @@ framer and the MAC sit on the chip's balanced tree.
 Power grid
 ----------
 
-M1 and M2 carry the followpin rails, M5 and M6 the stock-pitch straps, and M8
-and M9 the block's own straps, with the block pins on M9. Signals use M1 to
-M7. The static IR drop must stay within 3% of the supply per rail (21 mV at
-0.7 V), with 3 mW per SRAM macro added to the workload's power.
+M1 and M2 carry the followpin rails, M5 and M6 the stock-pitch straps, sparse
+M7 straps join M6 to M8, and M8 and M9 are the block's own straps, with the
+block pins on M9. Signals use M1 to M7. The static IR drop must stay within 3%
+of the supply per rail (21 mV at 0.7 V), with 3 mW per SRAM macro added to the
+workload's power.
+
+The straps were sized with a simple resistive model. Each strap draws its
+share of a uniform current density and is fed where it crosses the straps of
+the layer above, so its worst drop is i R' L\ :sup:`2` / 8, where i is the
+current per micron of strap (the density times the strap pitch of its net), R'
+its resistance per micron and L the spacing of the straps that feed it. Each
+via array carries the current of one crossing. M9 is taken as ideal, because
+the block is fed at its M9 pins. Wire resistance is that of the ASAP7
+platform's OpenRCX extraction rules at minimum width (0.34 to 0.56 ohm per
+square), and via resistance is the per-cut value of the platform's layer RC
+settings (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for
+V8).
+
+The power comes from the release sign-off run (run record "Sign-off of the ECO
+layout"), which measured 128.96 mW on the workload, 82.2 mW of it in the
+macros. With 3 mW added for each of the 12 SRAMs, 165 mW flow through each
+rail, or 236 mA at 0.7 V. That run's power check already adds the 3 mW per
+macro, so this total counts 36 mW twice and errs high. Spread over the areas,
+the logic draws 2.7 uA per um\ :sup:`2` (46.8 mW over 24,519 um\ :sup:`2`)
+and the SRAM band 20.0 uA per um\ :sup:`2` (118.2 mW over 8,427
+um\ :sup:`2`). In the band the SRAM's M4 stripes take the place of the
+followpin rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of one net (um)
+     - Fed every (um)
+     - Drop over logic (mV)
+     - Drop over SRAMs (mV)
+   * - M1 and M2 rails, or SRAM M4 stripes
+     - 0.018 each, or 0.096
+     - 0.54, or 0.768
+     - 5.4
+     - 0.1
+     - 0.3
+   * - M5
+     - 0.12
+     - 5.4
+     - 5.4
+     - 0.2
+     - 1.5
+   * - M6
+     - 0.288
+     - 5.4
+     - 21.6
+     - 1.1
+     - 8.3
+   * - M7
+     - 0.544
+     - 21.6
+     - 16.2
+     - 1.4
+     - 10.5
+   * - M8
+     - 1.6
+     - 16.2
+     - 10.8
+     - 0.1
+     - 1.0
+   * - M9
+     - 1.6
+     - 10.8
+     - pins
+     - 0
+     - 0
+   * - vias V2 to V8
+     -
+     -
+     -
+     - 1.1
+     - 7.6
+   * - total
+     -
+     -
+     -
+     - 4.1 (0.6%)
+     - 29.2 (4.2%)
+
+The wide M8 and M9 straps add almost nothing, and the M6 and M7 spans, 21.6
+and 16.2 um between feeds, give two thirds of the drop. Over the logic the
+model leaves most of the budget. Over the SRAM band it exceeds 21 mV with the
+36 mW counted twice, and reaches 20.3 mV (2.9%) on the power check's own
+82.2 mW. The same sign-off run measured 1.74% (12.2 mV) on VDD, at a clock
+buffer near the south edge, and 1.64% (11.5 mV) on VSS, at ``u_hist3``. The
+model sums the worst drop of each layer as if they fell on one point, which
+they do not, so it reads high over the SRAMs. It leaves out the load of single
+cells on the followpin rails (a clock buffer draws far more than the average),
+the last span at the core edge, which is fed from one side only and drops four
+times as much, uneven activity, and dynamic drop, so it reads low over the
+logic.
 
 Test
 ----

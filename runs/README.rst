@@ -75,3 +75,13 @@ paths and the causes.
      - 0
      - 14,313
      - ``first_signoff.rst``, ``signoff_release.rst``
+   * - SRAM supply stripes pulled back, own buffer for the cfg_ready flop,
+       RTL of 1079777 (the flow's own timing, no ECO)
+     - GDS, DRC with ``--seed 1`` only
+     - +30.8
+     - 0
+     - -20.9 (func, FF)
+     - 1
+     - 0
+     - 14,397
+     - ``sram_pin_access.rst``

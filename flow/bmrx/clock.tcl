@@ -122,9 +122,10 @@ foreach inst $srams {
 
 # Clock the cfg_ready flop from a branch of its own
 # The tree builder balances it with the gated registers, a few ps after the
-# mean arrival, which the cfg_ready budget does not allow for. A buffer beside
-# it, on the net above its leaf where the clock gates also take their clock,
-# brings it level with the dec_* flops.
+# mean arrival, while the clock plan wants it early like the dec_* flops. Its
+# own small buffer on the net above its leaf, where the clock gates take their
+# clock, puts it about 10 ps ahead of the mean. The net itself, without the
+# buffer, was 31 ps ahead, more than the port registers may be.
 set ready_flops {}
 foreach inst [$block getInsts] {
     if {[string match {u_burst.ready_flop*} [$inst getName]]} { lappend ready_flops $inst }
@@ -140,9 +141,49 @@ foreach iterm [$ready_leaf getITerms] {
 $ready_pin disconnect
 $ready_pin connect $ready_branch
 lassign [$ready getLocation] x y
-insert_buffer -net [$ready_branch getName] -load_pins [list [$ready getName]/CLK] -buffer_cell BUFx6f_ASAP7_75t_L \
+insert_buffer -net [$ready_branch getName] -load_pins [list [$ready getName]/CLK] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_ready -net_name clock_ready_net
 puts "clock: [$ready getName] clocked by clock_ready on [$ready_branch getName], off [$ready_leaf getName]"
+
+# Clock the configuration input registers from branches of their own
+# They share leaves at the far end of their branch, up to 37 ps after the mean
+# arrival, beyond the port register window of 5% of the period. Small buffers
+# on the net above each leaf, one for every few registers, bring them ahead.
+set input_groups {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_burst\.(main_word|skid_word|main_valid|skid_valid)} [$inst getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![ungated_leaf $leaf]} { error "clock: [$inst getName] is not on an ungated leaf" }
+    dict lappend input_groups [$leaf getName] $inst
+}
+set input_buffers 0
+dict for {leaf_name registers} $input_groups {
+    set leaf [$block findNet $leaf_name]
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set branch [[[$iterm getInst] findITerm A] getNet] }
+    }
+    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $registers]
+    for {set first 0} {$first < [llength $registers]} {incr first $::env(CLOCK_PORT_GROUP)} {
+        set group [lrange $registers $first [expr {$first + $::env(CLOCK_PORT_GROUP) - 1}]]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $branch
+            lappend pins [$inst getName]/CLK
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        insert_buffer -net [$branch getName] -load_pins $pins -buffer_cell $::env(CLOCK_PORT_BUFFER) \
+            -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+            -buffer_name clock_input_$input_buffers -net_name clock_input_${input_buffers}_net
+        incr input_buffers
+    }
+}
+puts "clock: [dict size $input_groups] leaves of configuration input registers, $input_buffers buffers on their branches"
 detailed_placement
 
 # Read the constraints again on the built tree

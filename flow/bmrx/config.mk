@@ -91,6 +91,9 @@ export CLOCK_WIRE_LAYER = M5
 export CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 40
+# Configuration input registers hang on buffers of their own, this many to one.
+export CLOCK_PORT_GROUP = 12
+export CLOCK_PORT_BUFFER = BUFx6f_ASAP7_75t_L
 
 # Timing repair after the tree, in ps
 export SETUP_SLACK_MARGIN = 5
