@@ -18,7 +18,7 @@ ASPECT_TOLERANCE = 0.05
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_DOMAINS = ["core_clk"] * 8 + ["lane0_clk", "lane1_clk", "lane2_clk"]
 # Ports of the interface: 3 lanes of 20, 35 configuration, 65 decision, 28 south
-PORT_COUNT = 188
+PORT_COUNT = 189
 
 
 class Checker:
