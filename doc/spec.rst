@@ -819,3 +819,10 @@ The RTL is frozen at commit 8297856 with KERNEL_SPAN 3. Its synthesis has
 (32,946 um2) and a die of 226.584 by 152.550 um (34,565 um2), long side
 east-west. A change to the RTL after the freeze needs a reason from a
 report, a review or a failing test.
+
+Two changes came after the freeze. Review cases S5 and S6 added ``cfg_first``
+and synchronized every reset on both edges, with the third core reset stage
+and ``cfg_ready`` from its own flop. The first whole sign-off of that RTL then
+missed setup by 3.3 ps from ``cfg_valid`` to the skid entry's enables, so the
+skid entry now loads in every cycle in which it is empty. Synthesis gives
+90,279 cells after both, and the outline stands.

@@ -85,3 +85,31 @@ paths and the causes.
      - 0
      - 14,397
      - ``sram_pin_access.rst``
+   * - synchronized resets and ``cfg_first`` (commit 7d099a3), timing ECO
+     - GDS, whole sign-off
+     - -3.3
+     - -3.3
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 14,348
+     - ``clean_signoff.rst``
+   * - skid entry loaded when empty, configuration input registers on
+       buffers of their own (commit 85fca63), timing ECO
+     - GDS, whole sign-off with ``--record``
+     - +5.6
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 14,342
+     - ``clean_signoff.rst``
+   * - the same from a clean checkout of commit d1646f5
+     - ``make signoff``, and the release run
+     - +5.6
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 14,342
+     - ``clean_signoff.rst``, ``release.rst``

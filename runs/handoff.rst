@@ -1,13 +1,12 @@
 Hand-off views
 ==============
 
-``make lane-report handoff pin-table`` ran at commit 1079777 with the new
-hand-off scripts uncommitted (``1079777-dirty``), on the ECO layout
-``build/bmrx/eco.def`` and the extraction of the release sign-off run in
-``build/signoff_release``. The DEF's SHA-256 begins e79cebed4d12, which is the
-digest that the sign-off report records for the layout that it passed. The
-RTL has changed since that layout was built, so the views lack ``cfg_first``
-(see below). The sessions ran on three cores, one thread each.
+The figures below come from the last steps of one ``make signoff`` in a clean
+checkout of commit d1646f5 (``make lane-report``, ``make handoff`` and ``make
+pin-table``, run by it), on its ECO layout ``build/bmrx/eco.def`` and the
+extraction of its whole sign-off run in ``build/signoff_release``, which gave
+SIGNOFF PASS. The scripts were first written and tried on the layout of commit
+8297856, and the faults found then are at the end of this record.
 
 The sign-off extraction has one RC corner, written as ``SS.spef``,
 ``TT.spef`` and ``FF.spef``. The three files are identical (SHA-256
@@ -27,16 +26,14 @@ The lane report timed the 57 capture flops at SS and FF, one corner a session.
      - Worst hold slack (ps)
      - Worst skew in a lane (ps)
    * - SS
-     - +123.4 (``lane2``, ``capture_data[4]``)
-     - +144.0 (``lane0``, ``capture_data[16]``)
-     - 1.3
+     - +142.4 (``lane2``, ``capture_data[17]``)
+     - +144.6 (``lane0``, ``capture_data[16]``)
+     - 2.3
    * - FF
-     - +157.4 (``lane1``, ``capture_data[13]``)
-     - +148.8 (``lane0``, ``capture_data[0]``)
-     - 1.7
+     - +167.4 (``lane2``, ``capture_valid``)
+     - +149.2 (``lane0``, ``capture_data[16]``)
+     - 3.1
 
-The lanes' mean clock arrivals at SS (67.0 to 68.3 ps) are within 0.3 ps of
-the sign-off report's, which average over every register of each lane clock.
 The generator was run on three bad inputs, and each time exited 1 and
 left the document as it was:
 
@@ -67,9 +64,7 @@ of its own, from a copy of the functional constraints without the
 ``set_driving_cell`` line. The constraints of each mode were written by
 ``write_sdc`` at each corner, with that corner's SPEF, because the port
 budgets take the register nearest the mean clock arrival as their reference.
-At SS this chose ``u_slice8.stage5_digits[27]``, where the sign-off run chose
-``u_stats.staged_counts[59][3]``. The cause was not traced, and the slacks
-below agree with the sign-off report at SS and FF.
+The cause of the differences below was not traced.
 
 Read-backs
 ----------
@@ -87,28 +82,29 @@ agree with the sign-off report:
      - Hold WNS, read-back (ps)
      - Hold WNS, sign-off (ps)
    * - SS
-     - +1.37
-     - +1.37
-     - +24.34
-     - +24.34
+     - +5.58
+     - +5.58
+     - +21.65
+     - +25.65
    * - TT
-     - +119.65
-     - +117.33
-     - +17.95
-     - +17.95
+     - +130.66
+     - +128.98
+     - +15.64
+     - +15.64
    * - FF
-     - +157.36
-     - +157.36
-     - +9.58
-     - +9.58
+     - +167.42
+     - +167.42
+     - +9.61
+     - +9.61
 
-The TT setup figure differs by 2.3 ps, which follows the reference register
-of the port budgets. Each session reported 215 drivers without parasitics in
-the SPEF. They were not examined further.
+The read-back agrees at FF, and at SS for setup. The SS hold figure is 4.0 ps
+worse than the sign-off's and the TT setup figure 1.7 ps better, which may
+follow the reference register of the port budgets. Each session reported 165
+drivers without parasitics in the SPEF. They were not examined further.
 
 Abstract and timing model. A top that holds one ``bmrx`` was linked from the
-tech LEF, ``bmrx.lef`` and ``bmrx_CORNER.lib``. All 188 signal pins of the
-abstract are in each model. The top's constraints give the block's lane
+tech LEF, ``bmrx.lef`` and ``bmrx_CORNER.lib``. All 189 signal pins of the
+abstract, ``cfg_first`` among them, are in each model. The top's constraints give the block's lane
 window, its ``dec_*`` output delay, its drivers and loads, and its 5% derate.
 The first comparison, with ideal clocks at the top, was off by 52 to 363 ps,
 because the timer takes the block's insertion delay (the model's clock tree
@@ -124,20 +120,20 @@ agrees with the flat netlist of the same corner to 15 ps (macro minus flat):
      - ``dec_*`` latest arrival (ps)
      - ``dec_*`` earliest arrival (ps)
    * - SS
-     - +5.9 to +7.6
-     - +6.2 to +7.8
-     - -5.9 to -4.3
-     - +13.7 to +15.0
+     - +5.0 to +6.7
+     - +6.2 to +7.2
+     - -5.4 to -4.3
+     - +12.5 to +14.0
    * - TT
-     - +4.4 to +5.6
-     - +4.2 to +5.3
-     - -4.4 to -2.9
-     - +8.9 to +10.0
+     - +3.8 to +4.9
+     - +4.3 to +4.9
+     - -3.9 to -3.0
+     - +8.3 to +9.3
    * - FF
-     - +3.4 to +4.2
-     - +3.0 to +3.7
-     - -3.6 to -2.2
-     - +6.2 to +7.1
+     - +3.0 to +3.8
+     - +3.0 to +3.6
+     - -3.1 to -2.2
+     - +5.9 to +6.7
 
 Every difference makes the model optimistic. The model holds nominal delays,
 and the top derates each of its arcs as a whole, where flat timing derates
@@ -145,24 +141,24 @@ every cell and wire of the data and clock paths apart. The difference was not
 traced further. Treat the models'
 port timing as an estimate, with 8 ps of extra setup and hold margin at the
 lane pins and 15 ps at ``dec_*``, and sign the chip off flat with the netlist
-and SPEF. The top itself reports a setup WNS of -78.3 ps at SS on ``dec_*``,
+and SPEF. The top itself reports a setup WNS of -95.3 ps at SS on ``dec_*``,
 because its clock reaches the output delay with no insertion, while the
-block's own constraints count from the mean arrival of 288.9 ps.
+block's own constraints count from the mean arrival of 297.9 ps.
 
-Database and GDS. ``bmrx.odb`` read back with 181,535 instances, 112,361
-nets (the DEF's 112,359 and the two supplies) and 190 pins, on a die of
+Database and GDS. ``bmrx.odb`` read back with 183,348 instances, 112,883
+nets (the DEF's 112,881 and the two supplies) and 191 pins, on a die of
 226.584 by 152.550 um. KLayout read ``bmrx.gds`` with the single top cell
 ``bmrx``, the same extent and no empty cell.
 
 Power
 -----
 
-The sign-off power check gave 129.0 mW at TT on the workload, with 3 mW per
+The sign-off power check gave 129.1 mW at TT on the workload, with 3 mW per
 SRAM added (82.2 mW of it counted to the SRAMs). The hand-off scaled the
-cells' 46.5 mW of dynamic power at TT by the square of the supply voltage
+cells' 46.7 mW of dynamic power at TT by the square of the supply voltage
 and added the cells' leakage that the netlist read-back took from the
 libraries (0.26 mW at TT, 1.73 mW at SS, 0.16 mW at FF). This gives estimates
-of 121.6 mW at SS and 138.6 mW at FF, with the SRAMs held at their TT figure.
+of 121.7 mW at SS and 138.8 mW at FF, with the SRAMs held at their TT figure.
 
 Faults of this run and what is unchecked
 ----------------------------------------
@@ -176,14 +172,11 @@ newer than the signed DEF and never starts a flow stage. Make also deleted
 the read-back tables as intermediate files, which ``.SECONDARY`` now keeps.
 Because of these fixes ``make handoff`` ran in three passes, and the models
 and constraints of the first pass were kept after a report line that printed
-nothing was taken out of ``flow/bmrx/handoff.tcl``. One ``make handoff`` from
-a clean checkout has not been run.
+nothing was taken out of ``flow/bmrx/handoff.tcl``. The run of these figures
+was one pass from a clean checkout.
 
 Unchecked:
 
-- The views predate the RTL's ``cfg_first`` port. The functional constraints
-  name ``cfg_data``, ``cfg_valid`` and ``cfg_last`` only, so ``cfg_first``
-  will be unconstrained once the layout is rebuilt.
 - The abstract holds no antenna figures, and was not placed in a chip
   floorplan or checked against the chip's routing.
 - The timing models were not read by any tool but OpenROAD.

@@ -1,0 +1,75 @@
+Release run
+===========
+
+``signoff run signoff/bmrx.toml -D layout=eco --release`` ran on the ECO
+layout that ``make signoff`` had built in the clean checkout of commit
+d1646f5 (``runs/clean_signoff.rst``), and gave SIGNOFF PASS. A release
+applies the release bars, allows no open item, and leaves out any extra
+bench. ``signoff/pending`` is empty, so nothing was open. The run used ten
+cores and took about 19 minutes beside other work.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  grid         7 of 7 items passed, 57 s
+   PASS  structure    6 of 6 items passed, 67 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  bench        18 of 18 items passed, 207 s
+   PASS  crossings    6 of 6 items passed, 212 s
+   PASS  macros       7 of 7 items passed, 290 s
+   PASS  equiv        6 of 6 items passed, 290 s
+   PASS  parasitics   3 of 3 items passed, 298 s
+   PASS  electrical   13 of 13 items passed, 298 s
+   PASS  slack        36 of 36 items passed, 307 s
+   PASS  corners      11 of 11 items passed, 321 s
+   PASS  coverage     3 of 3 items passed, 380 s
+   PASS  lvs          7 of 7 items passed, 460 s
+   PASS  power        6 of 6 items passed, 823 s
+   PASS  rtl          7 of 7 items passed, 836 s
+   PASS  routing      5 of 5 items passed, 845 s
+   PASS  exceptions   3 of 3 items passed, 896 s
+   PASS  constrained  19 of 19 items passed, 896 s
+   PASS  clocks       28 of 28 items passed, 896 s
+   PASS  sdc          25 of 25 items passed, 896 s
+   PASS  gatesim      24 of 24 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 962 s
+   PASS  drc          3 of 3 items passed, 1033 s
+   PASS  mutants      2 of 2 items passed, 1106 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the clean run, and the ``record`` check held all 17
+of them to ``runs/signoff.csv``. The worst paths are the clean run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - func, SS
+     - +5.6, ``u_slice3.stage4_sum[6]`` to ``u_slice3.u_slicer.reliability[0]``
+     - +25.6, ``cfg_data[18]`` to ``u_burst.skid_word[18]``
+   * - func, FF
+     - +167.4, ``lane2_valid`` to ``u_lane2.capture_valid``
+     - +9.6, ``u_slice5.stage4_sum[5]`` to ``u_slice5.stage4_sum[2]``
+   * - shift, SS
+     - +145.2, ``u_lane0.fifo_entries[37]`` to ``u_align.read_pointer[2][0]``
+     - +25.6, ``cfg_data[18]`` to ``u_burst.skid_word[18]``
+   * - shift, FF
+     - +428.9, ``u_lane0.fifo_entries[37]`` to ``u_align.read_pointer[2][0]``
+     - +5.9, ``lane1_data[12]`` to ``u_lane1.capture_data[12]``
+
+Two notes differ from the clean run. The ``rtl`` check rested 209 of 39,888
+compare points on random cycles, against 519 in the clean run, and the DRC
+deck drew the same 74 windows as the clean run, since both use seed 0. The
+same survivors as in the clean run were left by the mutants check: two of 30
+and two of 20.
