@@ -264,12 +264,33 @@ of their channel.
      - pass
      - 0
      - (7, 11), ``u_hist2`` and ``u_hist3``; (20, 11), ``u_snap0``
+   * - 9
+     - pass
+     - 0
+     - none
+   * - 10
+     - pass
+     - 0
+     - none
+   * - 11
+     - pass
+     - 0
+     - (3, 11), ``u_hist0`` and ``u_hist1``; (15, 12) and (15, 14),
+       ``u_hist6`` and ``u_hist7``; (21, 6) again; (21, 11), ``u_snap1``
+   * - 12
+     - pass
+     - 0
+     - (7, 13), ``u_hist2`` and ``u_hist3``; (20, 11) again
+   * - 13
+     - pass
+     - 0
+     - (7, 11) and (20, 11) again
 
-After nine seeds the deck has judged 9 of the 40 pin-edge windows, every
-one without a marker beyond a stock block. The draw favours windows with
-many signal wires, and a window on a pin edge is half macro, so each seed drew
-at most two of them. The pin edges of ``u_hist0`` and ``u_hist1`` were not
-drawn at all. Judging all 40 this way would take far
+After 14 seeds (0 to 13) the deck has judged 14 of the 40 pin-edge windows,
+at least one on every macro's pin edge, and none had a marker beyond a stock
+block. The draw favours windows with
+many signal wires, and a window on a pin edge is half macro, so a seed drew
+none to five of them, two or three new ones at best. Judging all 40 this way would take far
 more seeds than a session holds, so the remaining windows stay unjudged by
 the deck. The diagnostic ``scripts/sram_pin_gaps.py`` measured all 12 pin
 edges in the signed layout's DEF and found no M4 gap under 40 nm at a stripe
