@@ -235,7 +235,10 @@ as in ``design.json``.
      - The specification and the integration notes require each reset to be
        held for its minimum length of running clock edges, after a relock
        and at power-up.
-     - documents only, no test
+     - testbench assertion that every reset spans at least 8 rising edges
+       of each clock that it clears, with the lane clocks also run 1 ps
+       slower and faster than ``core_clk``. No case stops a clock during a
+       reset.
    * - T7
      - "Two or three cycles" for the fall of ``cfg_ready`` was ambiguous for
        an edge-counting checker.

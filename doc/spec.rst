@@ -415,6 +415,12 @@ Clocks
 The four clocks are mutually asynchronous in both modes. Uncertainty is 22 ps
 for setup and 8 ps for hold, with 5% on-chip variation on cells and nets.
 
+The lane clocks have ``core_clk``'s frequency, as the deserializer forwards
+them, and only their phases are unknown. The lane FIFOs do no rate matching.
+A lasting frequency offset of a fraction f moves a lane's fill by one word in
+1/f words and realigns only at the next rise of valid, so it is allowed only
+where 1/f exceeds the longest burst in words.
+
 Crossings
 ~~~~~~~~~
 

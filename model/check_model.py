@@ -109,6 +109,24 @@ def check_wrong_settings():
         check(expected != reference, f"a model with {options} gives another workload stream")
 
 
+def check_edge_resets():
+    # Keep the words before each edge reset in turn, as a block that let them through the reset would
+    case, _, reference = make_cases.build(make_cases.case_reset_edges)
+    resets = [index for index, value in enumerate(case.event_values)
+              if (value >> 33) & 7 == bmrx_model.EVENT_RESET and value & make_cases.RESET_AT_EDGE]
+    check(len(resets) == 6, f"reset_edges has {len(resets)} edge resets, two at each of edges 0 to 2")
+    for index in resets:
+        value = case.event_values[index]
+        due = value >> 48
+        start = index
+        while start > 0 and case.event_values[start - 1] >> 48 == due:
+            start -= 1
+        events = case.event_values[:start] + [value] + case.event_values[start:index] + case.event_values[index + 1:]
+        kept = BlockModel().run(case.lane_values, events, case.notes)
+        edge = (value >> make_cases.EDGE_SHIFT) & 3
+        check(kept != reference, f"keeping the words up to edge {edge} of the reset at lane word {due} changes the stream")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop-words", type=int, default=LOOP_WORDS)
@@ -128,6 +146,8 @@ def main():
     check_rate(model_options)
     print("checking that wrong settings change the stream", flush=True)
     check_wrong_settings()
+    print("checking that the words before each edge reset decide the stream", flush=True)
+    check_edge_resets()
 
     if failures:
         print(f"MODEL CHECK FAIL: {len(failures)} failed", flush=True)
