@@ -121,6 +121,7 @@ signoff:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check SCAN_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) reset-x-check
+	$(MAKE) skid-proof
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) lane-report
 	$(MAKE) handoff pin-table
@@ -161,6 +162,17 @@ reset-x-check: $(RESET_X_RTL) tb/reset_x_tb.sv
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/final.v
 equivalence: $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/equivalence_job.yaml scripts/remove_port.py
 	$(run_equivalence)
+
+# Prove that the skid entry never holds a word over two edges
+# The proof passes every clock gate's edges, so the cone check first shows
+# that no gated register feeds skid_valid.
+PROOF_DIR ?= build/proof
+PROOF_RTL = rtl/clock_gate.sv rtl/burst_ctrl.sv
+.PHONY: skid-proof
+skid-proof: formal/skid_entry.sby formal/skid_entry_check.sv formal/clock_gate_cell.sv $(PROOF_RTL)
+	@mkdir -p $(PROOF_DIR)
+	yosys -q -l $(PROOF_DIR)/skid_cone.log -p "read_slang -G KERNEL_SPAN=3 formal/clock_gate_cell.sv $(PROOF_RTL) --top burst_ctrl; proc; flatten; opt_clean; select -assert-count 1 w:skid_valid; select -assert-none w:skid_valid %ci* t:\$$dlatch %i"
+	cd formal && sby -f -d ../$(PROOF_DIR)/skid_entry skid_entry.sby > ../$(PROOF_DIR)/skid_entry.log 2>&1; status=$$?; tail -3 ../$(PROOF_DIR)/skid_entry.log; exit $$status
 
 # Lane report and hand-off views
 include flow/bmrx/handoff.mk

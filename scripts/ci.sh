@@ -32,6 +32,9 @@ step function signoff run signoff/bmrx.toml --only lock,design,bench,coverage,mu
 # Run the RTL from X through the minimum resets
 step reset_x make reset-x-check
 
+# Prove the skid entry property of the burst controller
+step skid_proof make skid-proof
+
 # Build the layout at full size as far as the flow goes
 step layout make place
 
