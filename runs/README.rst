@@ -113,3 +113,13 @@ paths and the causes.
      - 0
      - 14,342
      - ``clean_signoff.rst``, ``release.rst``
+   * - new bench runs and the skid entry proof, from a clean checkout of
+       commit 502011c (the same layout, byte for byte)
+     - ``make signoff``, and the release run
+     - +5.6
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 14,342
+     - ``clean_signoff.rst``, ``release.rst``

@@ -1,54 +1,55 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` ran once in a fresh clone of commit d1646f5, with an empty
+``make signoff`` ran once in a fresh clone of commit 502011c, with an empty
 ``build/``, and gave SIGNOFF PASS. It built the layout from synthesis to GDS,
 extracted it with the sign-off command, ran the timing ECO on that
 extraction, ran the whole sign-off on the ECO layout, and then the project's
-own checks, the lane report, the hand-off views, the pin table and the
-picture, all of which passed. It took about 55 minutes on this machine beside
-other work.
+own checks, the skid entry proof, the lane report, the hand-off views, the
+pin table and the picture, all of which passed. It took about 50 minutes on
+this machine beside DRC seed runs.
 
-Its figures agree with ``runs/signoff.csv``, which an earlier run of the same
-flow in the work tree wrote with ``--record``. The two runs made the same
-final and ECO DEF, byte for byte, so the flow repeats at its fixed thread
-count.
+Commit 502011c changes only the bench, the model's cases, the proof and the
+documents against commit d1646f5, whose clean run this record held before.
+The layout came out the same: the final and the ECO DEF equal those of the
+clean run of d1646f5 byte for byte, so every layout figure is unchanged. Its
+figures agree with ``runs/signoff.csv`` (the ``record`` check).
 
 Check lines
 -----------
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 42 s
-   PASS  grid         7 of 7 items passed, 54 s
-   PASS  size         2 of 2 items passed, 56 s
-   PASS  structure    6 of 6 items passed, 67 s
-   PASS  design       14 of 14 items passed, 70 s
-   PASS  macros       7 of 7 items passed, 73 s
-   PASS  bench        18 of 18 items passed, 85 s
-   PASS  crossings    6 of 6 items passed, 187 s
-   PASS  coverage     3 of 3 items passed, 211 s
-   PASS  equiv        6 of 6 items passed, 239 s
-   PASS  parasitics   3 of 3 items passed, 306 s
-   PASS  electrical   13 of 13 items passed, 307 s
-   PASS  slack        36 of 36 items passed, 312 s
-   PASS  corners      11 of 11 items passed, 319 s
-   PASS  lvs          7 of 7 items passed, 451 s
-   PASS  mutants      2 of 2 items passed, 595 s
-   PASS  routing      5 of 5 items passed, 627 s
-   PASS  power        6 of 6 items passed, 629 s
-   PASS  gatesim      24 of 24 items passed, 662 s
-   PASS  ir           2 of 2 items passed, 790 s
-   PASS  drc          3 of 3 items passed, 801 s
-   PASS  rtl          7 of 7 items passed, 803 s
-   PASS  exceptions   3 of 3 items passed, 920 s
-   PASS  constrained  19 of 19 items passed, 921 s
-   PASS  clocks       28 of 28 items passed, 921 s
-   PASS  sdc          25 of 25 items passed, 921 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  macros       7 of 7 items passed, 87 s
+   PASS  bench        18 of 18 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 111 s
+   PASS  crossings    6 of 6 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  electrical   13 of 13 items passed, 407 s
+   PASS  parasitics   3 of 3 items passed, 409 s
+   PASS  slack        36 of 36 items passed, 415 s
+   PASS  corners      11 of 11 items passed, 416 s
+   PASS  lvs          7 of 7 items passed, 497 s
+   PASS  power        6 of 6 items passed, 742 s
+   PASS  gatesim      24 of 24 items passed, 784 s
+   PASS  routing      5 of 5 items passed, 794 s
+   PASS  drc          3 of 3 items passed, 809 s
+   PASS  rtl          7 of 7 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 870 s
+   PASS  ir           2 of 2 items passed, 874 s
+   PASS  exceptions   3 of 3 items passed, 982 s
+   PASS  constrained  19 of 19 items passed, 982 s
+   PASS  clocks       28 of 28 items passed, 982 s
+   PASS  sdc          25 of 25 items passed, 982 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -61,12 +62,14 @@ The notes that limit what was judged:
   record of the SRAM pin work.
 - Paths that touch ``fakeram_256x64`` are estimates, since the macro has a
   typical timing view only and takes a 10% derate.
-- ``rtl`` compares the netlist with the RTL at ``scan_en`` = 0, and 519 of
+- ``rtl`` compares the netlist with the RTL at ``scan_en`` = 0, and 209 of
   39,888 compare points rest on 20,000 random cycles. The equivalence proof
   of ``make equivalence`` covers the whole ECO netlist from reset.
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, because the kit has no LVS deck.
-- Two mutants of 30 and two of 20 in control logic survive (see the README).
+- One mutant of 30 and two of 20 in control logic survive. ``make
+  skid-proof`` proves that the first changes nothing, and
+  ``tests/README.rst`` argues the other two.
 
 Own checks
 ----------
@@ -84,6 +87,8 @@ Own checks
      - 11 chains shifted, no miss
    * - ``make reset-x-check``
      - 7 outputs known after the minimum reset from X
+   * - ``make skid-proof``
+     - proved by k-induction, and the cone check passed
    * - ``make equivalence`` on the ECO netlist
      - equivalent (exit 0)
 
@@ -159,65 +164,39 @@ The worst hold path, at FF in shift:
 What changed
 ------------
 
-The RTL changed after the freeze for review cases S5 and S6 (``cfg_first``
-and resets synchronized on both edges), and once more for a setup miss that
-the first whole run of the new RTL showed: ``cfg_valid`` enabled all 34 flops
-of the skid entry and missed by 3.3 ps at SS, so the skid entry now loads in
-every cycle in which it is empty. That run also failed the port register
-window (the configuration input registers up to 36.8 ps after the mean
-arrival, against 36.2 ps) and the netlist runs from all ones, where the bench
-judged the outputs one edge before the synchronized reset reached them. The
-clock stage now hangs those registers on small buffers above their leaves,
-and the bench judges outputs from the fifth core edge.
+Against the clean run of commit d1646f5, the bench gained two runs and
+merged the three runs of ``resets`` into one run of three passes, so it still
+has 12. The new runs hold the ``slicer_carry`` case, which kills the carry
+mutant of slice 7, and the ``reset_edges`` case, which puts a configuration
+word into each of the three edges before ``cfg_ready`` falls for a core reset,
+once with all clocks at one period and once with the lane clocks 1 ps slower
+and then 1 ps faster than ``core_clk``. Every reset is now held to 8 edges of
+each clock that it clears. No RTL, constraint or flow file changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout of commit 8297856
+     - Clean run of d1646f5
      - This run
-   * - synthesized cells
-     - 87,730
-     - 90,279
-   * - placed cells
-     - 103,393
-     - 104,216
-   * - cell area (um2)
-     - 14,313
-     - 14,342
-   * - setup slack, func SS (ps)
-     - +1.4
-     - +5.6
-   * - hold slack, worst (ps)
-     - +5.8 (shift, FF)
-     - +5.9 (shift, FF)
-   * - ``core_clk`` insertion, SS (ps)
-     - 331.8
-     - 346.4
-   * - ``core_clk`` skew, SS (ps)
-     - 28.5
-     - 36.2
-   * - port registers from the mean, SS (ps)
-     - not recorded
-     - 10.4
-   * - routed utilization
-     - 69.2%
-     - 69.3%
-   * - SLVT share
-     - 24.9%
-     - 25.0%
-   * - IR drop, worst rail
-     - 1.74%
-     - 1.64%
-   * - power on the workload (mW)
-     - 128.96
-     - 129.11
-   * - coverage, lines and branches
-     - 98.9%, 96.7%
-     - 99.2%, 97.9%
+   * - final and ECO DEF
+     - ``a9b126176356``, ``2b2cd7cb6ea4`` (SHA-256)
+     - the same
    * - mutants, all and control
-     - 26 of 30, 17 of 20
      - 28 of 30, 18 of 20
-   * - bench runs
-     - 12
-     - 12 (with multi-pass runs)
+     - 29 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 99.2%, 97.9%
+     - 99.2%, 97.9%
+   * - longest bench run (cycles)
+     - 5,911
+     - 11,516
+   * - RTL simulation of all runs (s)
+     - 0.57
+     - 0.88
+   * - ``rtl`` compare points on random cycles
+     - 519 of 39,888
+     - 209 of 39,888
+   * - bench, mutants and gatesim checks, seconds beside other runs
+     - 85, 595, 662
+     - 90, 870, 784

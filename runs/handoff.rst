@@ -2,10 +2,11 @@ Hand-off views
 ==============
 
 The figures below come from the last steps of one ``make signoff`` in a clean
-checkout of commit d1646f5 (``make lane-report``, ``make handoff`` and ``make
+checkout of commit 502011c (``make lane-report``, ``make handoff`` and ``make
 pin-table``, run by it), on its ECO layout ``build/bmrx/eco.def`` and the
 extraction of its whole sign-off run in ``build/signoff_release``, which gave
-SIGNOFF PASS. The scripts were first written and tried on the layout of commit
+SIGNOFF PASS. The clean run of commit d1646f5, which built the same layout,
+wrote the same Liberty, LEF and netlist views byte for byte. The scripts were first written and tried on the layout of commit
 8297856, and the faults found then are at the end of this record.
 
 The sign-off extraction has one RC corner, written as ``SS.spef``,

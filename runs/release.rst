@@ -3,7 +3,7 @@ Release run
 
 ``signoff run signoff/bmrx.toml -D layout=eco --release`` ran on the ECO
 layout that ``make signoff`` had built in the clean checkout of commit
-d1646f5 (``runs/clean_signoff.rst``), and gave SIGNOFF PASS. A release
+502011c (``runs/clean_signoff.rst``), and gave SIGNOFF PASS. A release
 applies the release bars, allows no open item, and leaves out any extra
 bench. ``signoff/pending`` is empty, so nothing was open. The run used ten
 cores and took about 19 minutes beside other work.
@@ -14,32 +14,32 @@ cores and took about 19 minutes beside other work.
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 41 s
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  grid         7 of 7 items passed, 57 s
-   PASS  structure    6 of 6 items passed, 67 s
-   PASS  design       14 of 14 items passed, 68 s
-   PASS  bench        18 of 18 items passed, 207 s
-   PASS  crossings    6 of 6 items passed, 212 s
-   PASS  macros       7 of 7 items passed, 290 s
-   PASS  equiv        6 of 6 items passed, 290 s
-   PASS  parasitics   3 of 3 items passed, 298 s
-   PASS  electrical   13 of 13 items passed, 298 s
-   PASS  slack        36 of 36 items passed, 307 s
-   PASS  corners      11 of 11 items passed, 321 s
-   PASS  coverage     3 of 3 items passed, 380 s
-   PASS  lvs          7 of 7 items passed, 460 s
-   PASS  power        6 of 6 items passed, 823 s
-   PASS  rtl          7 of 7 items passed, 836 s
-   PASS  routing      5 of 5 items passed, 845 s
-   PASS  exceptions   3 of 3 items passed, 896 s
-   PASS  constrained  19 of 19 items passed, 896 s
-   PASS  clocks       28 of 28 items passed, 896 s
-   PASS  sdc          25 of 25 items passed, 896 s
-   PASS  gatesim      24 of 24 items passed, 902 s
-   PASS  ir           2 of 2 items passed, 962 s
-   PASS  drc          3 of 3 items passed, 1033 s
-   PASS  mutants      2 of 2 items passed, 1106 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  structure    6 of 6 items passed, 68 s
+   PASS  macros       7 of 7 items passed, 96 s
+   PASS  crossings    6 of 6 items passed, 127 s
+   PASS  bench        18 of 18 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  parasitics   3 of 3 items passed, 311 s
+   PASS  electrical   13 of 13 items passed, 312 s
+   PASS  slack        36 of 36 items passed, 323 s
+   PASS  corners      11 of 11 items passed, 333 s
+   PASS  coverage     3 of 3 items passed, 356 s
+   PASS  lvs          7 of 7 items passed, 431 s
+   PASS  routing      5 of 5 items passed, 698 s
+   PASS  power        6 of 6 items passed, 776 s
+   PASS  rtl          7 of 7 items passed, 826 s
+   PASS  gatesim      24 of 24 items passed, 939 s
+   PASS  exceptions   3 of 3 items passed, 952 s
+   PASS  clocks       28 of 28 items passed, 952 s
+   PASS  constrained  19 of 19 items passed, 952 s
+   PASS  sdc          25 of 25 items passed, 952 s
+   PASS  ir           2 of 2 items passed, 1011 s
+   PASS  drc          3 of 3 items passed, 1055 s
+   PASS  mutants      2 of 2 items passed, 1121 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -68,8 +68,7 @@ of them to ``runs/signoff.csv``. The worst paths are the clean run's:
      - +428.9, ``u_lane0.fifo_entries[37]`` to ``u_align.read_pointer[2][0]``
      - +5.9, ``lane1_data[12]`` to ``u_lane1.capture_data[12]``
 
-Two notes differ from the clean run. The ``rtl`` check rested 209 of 39,888
-compare points on random cycles, against 519 in the clean run, and the DRC
-deck drew the same 74 windows as the clean run, since both use seed 0. The
-same survivors as in the clean run were left by the mutants check: two of 30
-and two of 20.
+Its notes are those of the clean run. The ``rtl`` check rested 209 of
+39,888 compare points on random cycles in both, the DRC deck drew the same 74
+windows, since both use seed 0, and the mutants check left the same
+survivors, one of 30 and two of 20.
