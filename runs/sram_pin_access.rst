@@ -297,3 +297,109 @@ edges in the signed layout's DEF and found no M4 gap under 40 nm at a stripe
 end and no pin narrower than 44 nm ("0 gaps under 40 nm at the stripe ends, 0
 pins narrower than 44 nm"), but it reads the DEF and the abstract, not the
 GDS.
+
+Further DRC seeds
+-----------------
+
+The same command ran with the seeds 14 to 219 on the same layout. Each run
+writes its draw of 74 window files about two minutes in, before the deck
+starts. The windows of each draw were read from those files as
+``scripts/pin_windows.py`` reads them. A run whose draw held no pin-edge
+window that was not judged already, or drawn by a run still going, was
+stopped there, before the deck ran, and its folder was removed. That happened
+to 187 of the 206 seeds. The 19 runs below ran the whole deck, and each
+passed with no marker beyond a stock block. The seeds 220 to 254 failed at
+their start because the disk had filled, and were not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Markers beyond a stock block
+     - Pin-edge windows drawn (column, row)
+   * - 14
+     - pass
+     - 0
+     - (20, 7), ``u_snap2`` (new); (20, 11), ``u_snap0``; (21, 8), ``u_snap3`` (new); (21, 11), ``u_snap1``
+   * - 15
+     - pass
+     - 0
+     - (11, 12), ``u_hist4`` and ``u_hist5`` (new)
+   * - 18
+     - pass
+     - 0
+     - (3, 14), ``u_hist0`` and ``u_hist1`` (new); (20, 11), ``u_snap0``
+   * - 20
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (7, 15), ``u_hist2`` and ``u_hist3`` (new)
+   * - 22
+     - pass
+     - 0
+     - (3, 11), ``u_hist0`` and ``u_hist1``; (15, 15), ``u_hist6`` and ``u_hist7`` (new); (20, 14), ``u_snap0`` (new)
+   * - 24
+     - pass
+     - 0
+     - (3, 12), ``u_hist0`` and ``u_hist1`` (new); (20, 11), ``u_snap0``
+   * - 26
+     - pass
+     - 0
+     - (11, 13), ``u_hist4`` and ``u_hist5`` (new)
+   * - 27
+     - pass
+     - 0
+     - (15, 14), ``u_hist6`` and ``u_hist7``; (21, 14), ``u_snap1`` (new)
+   * - 40
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (15, 11), ``u_hist6`` and ``u_hist7``; (20, 13), ``u_snap0`` (new)
+   * - 42
+     - pass
+     - 0
+     - (15, 12), ``u_hist6`` and ``u_hist7``; (20, 12), ``u_snap0`` (new)
+   * - 45
+     - pass
+     - 0
+     - (3, 15), ``u_hist0`` and ``u_hist1`` (new); (7, 11), ``u_hist2`` and ``u_hist3``; (20, 15), ``u_snap0`` (new)
+   * - 46
+     - pass
+     - 0
+     - (11, 15), ``u_hist4`` and ``u_hist5`` (new); (15, 14), ``u_hist6`` and ``u_hist7``
+   * - 52
+     - pass
+     - 0
+     - (7, 12), ``u_hist2`` and ``u_hist3`` (new); (21, 11), ``u_snap1``
+   * - 62
+     - pass
+     - 0
+     - (11, 12), ``u_hist4`` and ``u_hist5``; (20, 9), ``u_snap2`` (new)
+   * - 91
+     - pass
+     - 0
+     - (21, 9), ``u_snap3`` (new)
+   * - 92
+     - pass
+     - 0
+     - (3, 13), ``u_hist0`` and ``u_hist1`` (new); (7, 11), ``u_hist2`` and ``u_hist3``; (11, 11), ``u_hist4`` and ``u_hist5``
+   * - 124
+     - pass
+     - 0
+     - (7, 14), ``u_hist2`` and ``u_hist3`` (new); (20, 14), ``u_snap0``
+   * - 196
+     - pass
+     - 0
+     - (11, 15), ``u_hist4`` and ``u_hist5``; (21, 7), ``u_snap3`` (new)
+   * - 203
+     - pass
+     - 0
+     - (11, 13), ``u_hist4`` and ``u_hist5``; (20, 8), ``u_snap2`` (new); (21, 11), ``u_snap1``
+
+
+After seeds 0 to 219 the deck has judged 36 of the 40 pin-edge windows, all
+without a marker. The four left are on the snapshot macros' edges: (20, 10)
+of ``u_snap2``, (21, 10) of ``u_snap3``, and (21, 12) and (21, 15) of
+``u_snap1``. Over the 206 further seeds the draw took such a window in about
+one seed of 150, so judging them this way would take several hundred more
+seeds. The diagnostic above covers them from the DEF only.
+
