@@ -301,15 +301,16 @@ GDS.
 Further DRC seeds
 -----------------
 
-The same command ran with the seeds 14 to 219 on the same layout. Each run
+The same command ran with the seeds 14 to 886 on the same layout. Each run
 writes its draw of 74 window files about two minutes in, before the deck
 starts. The windows of each draw were read from those files as
 ``scripts/pin_windows.py`` reads them. A run whose draw held no pin-edge
 window that was not judged already, or drawn by a run still going, was
 stopped there, before the deck ran, and its folder was removed. That happened
-to 187 of the 206 seeds. The 19 runs below ran the whole deck, and each
-passed with no marker beyond a stock block. The seeds 220 to 254 failed at
-their start because the disk had filled, and were not counted.
+to 852 of the 873 seeds. The 21 runs below ran the whole deck, and each
+passed with no marker beyond a stock block. A first attempt at the seeds 220
+to 254 failed at their start because the disk had filled. They were run again
+with the rest and are counted.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +395,21 @@ their start because the disk had filled, and were not counted.
      - pass
      - 0
      - (11, 13), ``u_hist4`` and ``u_hist5``; (20, 8), ``u_snap2`` (new); (21, 11), ``u_snap1``
+   * - 244
+     - pass
+     - 0
+     - (15, 11), ``u_hist6`` and ``u_hist7``; (20, 6), ``u_snap2``; (20, 11), ``u_snap0``; (21, 12), ``u_snap1`` (new)
+   * - 312
+     - pass
+     - 0
+     - (20, 6), ``u_snap2``; (21, 15), ``u_snap1`` (new)
 
 
-After seeds 0 to 219 the deck has judged 36 of the 40 pin-edge windows, all
-without a marker. The four left are on the snapshot macros' edges: (20, 10)
-of ``u_snap2``, (21, 10) of ``u_snap3``, and (21, 12) and (21, 15) of
-``u_snap1``. Over the 206 further seeds the draw took such a window in about
-one seed of 150, so judging them this way would take several hundred more
-seeds. The diagnostic above covers them from the DEF only.
-
+After seeds 0 to 886 the deck has judged 38 of the 40 pin-edge windows, all
+without a marker, and at least one window on every macro's edge. The two
+left are on the snapshot macros' upper ends: (20, 10) of ``u_snap2`` and
+(21, 10) of ``u_snap3``. No draw of the 873 further seeds took either of
+them, while the least drawn of the other 38 came up in 3 of those seeds. The
+draw seems to give those two windows almost no weight, so more seeds are not
+a practical way to judge them. The diagnostic above covers them from the DEF
+only.
