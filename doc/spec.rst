@@ -321,7 +321,20 @@ Histogram record
 ~~~~~~~~~~~~~~~~
 
 The record is 64 stored counts of 8 bits, bin b in bits ``8b+7 : 8b``, in
-eight macros (``u_hist0`` holds bins 0 to 7). A store writes, for every bin:
+eight macros (``u_hist0`` holds bins 0 to 7). A store keeps three quarters of
+the history and writes, for every bin:
+
+.. code-block:: text
+
+   new_b = min(255, ((3 * old_b) >> 2) + (live_b >> 2))
+
+The product ``3 * old_b`` is 10 bits wide and is taken before the shift.
+``live_b >> 2`` saturates at 255, and the sum before the outer ``min`` is 9
+bits wide, at most 446. With no live counts, stored counts of 1, 2, 3 and 255
+become 0, 1, 2 and 191.
+
+This is the rule of release 1.2, the engineering change on release 1.1.
+Release 1.1 keeps half of the history at each store:
 
 .. code-block:: text
 

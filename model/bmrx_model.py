@@ -124,8 +124,22 @@ def unpack_snapshot(bits, kernel_span):
     return Snapshot(h, q, means, offset, thresholds)
 
 
-def update_record(old_counts, live_counts):
-    return [min(RECORD_COUNT_MAX, (old >> 1) + (live >> 2)) for old, live in zip(old_counts, live_counts)]
+# Histogram record rules, keeping half of the history in release 1.1 and three quarters in release 1.2
+RECORD_RULES = ("half", "three_quarters")
+
+
+def decay_count(old, live, rule="half"):
+    if rule == "half":
+        kept = old >> 1
+    elif rule == "three_quarters":
+        kept = (3 * old) >> 2
+    else:
+        raise ValueError(f"unknown record rule {rule}")
+    return min(RECORD_COUNT_MAX, kept + min(RECORD_COUNT_MAX, live >> 2))
+
+
+def update_record(old_counts, live_counts, rule="half"):
+    return [decay_count(old, live, rule) for old, live in zip(old_counts, live_counts)]
 
 
 # Lane capture and alignment
@@ -397,11 +411,14 @@ class Burst:
 
 
 class BlockModel:
-    def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS):
+    def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half"):
         if not 3 <= kernel_span <= 6:
             raise ValueError("KERNEL_SPAN must be 3 to 6")
+        if record_rule not in RECORD_RULES:
+            raise ValueError(f"record_rule must be one of {', '.join(RECORD_RULES)}")
         self.kernel_span = kernel_span
         self.loop_words = loop_words
+        self.record_rule = record_rule
         self.sram = {}
         self.expected = []
         self.trace = []
@@ -536,12 +553,16 @@ class BlockModel:
             blockers.append("marked")
         return blockers
 
+    # Record of a store, or of a kept burst
+    def update_record(self, old_counts, live_counts, kept=False):
+        return update_record(old_counts, live_counts, self.record_rule)
+
     def store(self, burst):
         coefficients = [value >> 8 for value in burst.accumulators]
         span = self.kernel_span
         snapshot = Snapshot(coefficients[:span], coefficients[span:], burst.means, burst.offset, burst.thresholds)
         self.sram[burst.onu] = {"snapshot": pack_snapshot(snapshot),
-                                "record": update_record(burst.old_counts, burst.live_counts)}
+                                "record": self.update_record(burst.old_counts, burst.live_counts)}
         self.onu_valid[burst.onu] = True
 
     def start_burst(self, lane_word):
@@ -564,7 +585,7 @@ class BlockModel:
             new.offset = old.offset
             new.targets = list(old.targets)
             new.thresholds = list(old.thresholds)
-            new.old_counts = update_record(old.old_counts, old.live_counts)
+            new.old_counts = self.update_record(old.old_counts, old.live_counts, kept=True)
         else:
             self.load(new)
 
@@ -842,7 +863,7 @@ class BlockModel:
 
         # Check that the expected stream holds at every other timing
         for other in others:
-            model = BlockModel(self.kernel_span, self.loop_words)
+            model = type(self)(self.kernel_span, self.loop_words, self.record_rule)
             seen = model.run(lane_words, events, notes, other)
             problem = stream_problem(self.expected, seen)
             if problem:
@@ -918,15 +939,19 @@ def read_hex(path):
 
 
 def main(arguments):
-    if len(arguments) != 1:
-        print("usage: bmrx_model.py tests/cases/NAME", file=sys.stderr)
+    rule = "half"
+    if len(arguments) == 3 and arguments[0] == "--rule":
+        rule = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 or rule not in RECORD_RULES:
+        print(f"usage: bmrx_model.py [--rule {'|'.join(RECORD_RULES)}] tests/cases/NAME", file=sys.stderr)
         return 2
 
     # Run the case and print what the burst controller did
     lane_words = read_hex(arguments[0] + ".lanes.hex")
     events = read_hex(arguments[0] + ".events.hex")[:-1]
     expected = read_hex(arguments[0] + ".expect.hex")
-    model = BlockModel()
+    model = BlockModel(record_rule=rule)
     result = model.run(lane_words, events, [(0, False)] * len(lane_words))
     for lane_word, kind, details in model.trace:
         print(f"{lane_word:6d} {kind:10s} {details}")

@@ -8,9 +8,9 @@ import sys
 sys.dont_write_bytecode = True
 
 import bmrx_model
-from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, BlockModel,
-                        default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat, stream_problem,
-                        symbol_error_rate, unpack_snapshot, update_record)
+from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, RECORD_RULES,
+                        BlockModel, decay_count, default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat,
+                        stream_problem, symbol_error_rate, unpack_snapshot, update_record)
 import make_cases
 
 RATE_LIMIT = 1e-3
@@ -45,6 +45,50 @@ def check_arithmetic():
         same = (again.h, again.q, again.means, again.offset, again.thresholds) == (
             snapshot.h, snapshot.q, snapshot.means, snapshot.offset, snapshot.thresholds)
         check(same, f"snapshot packs and unpacks at KERNEL_SPAN {span}")
+
+
+def check_record_rules():
+    # Corners as old count and live count, with the count of each rule
+    corners = (
+        ((1, 0), 0, 0),
+        ((2, 0), 1, 1),
+        ((3, 0), 1, 2),
+        ((255, 0), 127, 191),
+        ((0, 1020), 255, 255),
+        ((0, 1024), 255, 255),
+        ((0, 2048), 255, 255),
+        ((255, 0xFFFF), 255, 255),
+    )
+    for (old, live), *counts in corners:
+        for rule, count in zip(RECORD_RULES, counts):
+            got = decay_count(old, live, rule)
+            check(got == count, f"{rule} rule takes old count {old} and live count {live} to {got}, expected {count}")
+    check(update_record([3, 255], [0, 0]) == [1, 127], "the record rule is release 1.1's unless named")
+
+    # Keep the record at every kept start as if it were stored and read back
+    class KeptModel(BlockModel):
+        def __init__(self, *arguments, **options):
+            super().__init__(*arguments, **options)
+            self.kept_records = []
+
+        def start_burst(self, lane_word):
+            super().start_burst(lane_word)
+            burst = self.live
+            if burst.kept:
+                self.kept_records.append((burst.old_counts, self.sram[burst.onu]["record"]))
+
+    case = make_cases.case_back_to_back()
+    case.finish()
+    kept = {}
+    for rule in RECORD_RULES:
+        model = KeptModel(record_rule=rule)
+        model.run(case.lane_values, case.event_values, case.notes)
+        kept[rule] = [counts for counts, _ in model.kept_records]
+        same = all(counts == record for counts, record in model.kept_records)
+        check(model.kept_records and same,
+              f"{rule} rule: each of the {len(model.kept_records)} kept bursts of back_to_back goes on from the "
+              "record just stored")
+    check(kept[RECORD_RULES[0]] != kept[RECORD_RULES[1]], "the two rules give kept bursts of back_to_back other counts")
 
 
 def check_lanes():
@@ -137,6 +181,8 @@ def main():
     print("checking constants and arithmetic", flush=True)
     check_constants()
     check_arithmetic()
+    print("checking the histogram record rules", flush=True)
+    check_record_rules()
     print(f"checking the case files against the model {model_options}", flush=True)
     check_case_files(model_options)
     print("checking lane alignment and the barrier rule", flush=True)

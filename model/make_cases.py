@@ -1,6 +1,9 @@
 # Test case generator
 
+import argparse
+import multiprocessing
 import os
+import random
 import sys
 
 # Keep the source folder free of bytecode
@@ -8,8 +11,8 @@ sys.dont_write_bytecode = True
 
 from bmrx_model import (BURST, CLEAR_ONU, EVENT_RESET, KIND_BARRIER, KIND_CUT, KIND_WORD, NOP,
                         PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM, SET_TIME,
-                        STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET, WRITE_ONU, BlockModel, Snapshot,
-                        pack_snapshot, symbol_error_rate)
+                        STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel,
+                        Snapshot, decay_count, pack_snapshot, sat, signed, symbol_error_rate, update_record)
 from channel import Channel, Receiver
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +46,7 @@ CHANNELS = {
                 noise=0.8),
     44: Channel(levels=(-30.0, -27.0, -23.0, -20.0), offset=0.0, precursor=0.03, postcursors=(0.06,), distortion=0.0,
                 noise=0.5),
+    50: Channel(spacing=6.0, offset=0.0, precursor=0.05, postcursors=(0.15,), distortion=0.0, noise=0.8),
 }
 
 
@@ -779,8 +783,159 @@ def case_slicer_carry():
     return case
 
 
+# Record corners as old count and live count, each with the count that the stream must tell from release 1.2's
+RECORD_ONU = 50
+OTHER_ONU = 7
+RECORD_CORNERS = (
+    ((1, 0), 1),
+    ((2, 0), 2),
+    ((3, 0), 1),
+    ((255, 0), 127),
+    ((0, 1020), 127),
+    ((0, 1024), 0),
+    ((0, 2048), 0),
+    ((255, 0xFFFF), 190),
+)
+
+
+def preamble_codes(counts, seed):
+    """The codes of a preamble that holds each code its given number of times, in a seeded order."""
+    codes = [code for code, count in sorted(counts.items()) for _ in range(count)]
+    if len(codes) % 9:
+        raise ValueError(f"{len(codes)} preamble codes fill no whole word")
+    random.Random(seed).shuffle(codes)
+    return codes
+
+
+def case_record_decay():
+    case = Case("record_decay", 113, "two stores of one ONU over every corner of the record rule, then a burst that "
+                "reads the record from memory and one that keeps it")
+    # Adapt slowly on the known codes, which hold far bins of no PAM4 level
+    case.start(500000, [(STEP_PREAMBLE, 8), (MIN_LEVEL_COUNT, 16)])
+    case.idle(64)
+
+    # Run a burst of a preamble of known codes
+    # A burst of another ONU follows, so that the next burst of this one loads its record from memory.
+    def record_burst(codes):
+        words = len(codes) // 9
+        due = case.word - 24
+        case.set_param(due, PREAMBLE_WORDS, words)
+        case.idle(48)
+        start_word, _ = case.burst(RECORD_ONU, words + 64)
+        case.force_codes(start_word, 0, codes)
+        case.idle(48)
+        case.burst(OTHER_ONU, 100)
+        case.idle(24)
+
+    # Store the clamped and the small counts
+    # Bins 23 and 26 of level 1, 38 of level 2 and 53 of level 3 reach 255, bins 3, 5 and 7 far below level 0 get
+    # 1, 2 and 3, and level 0 itself stays light so that the far bins move its mean.
+    record_burst(preamble_codes({3: 4, 5: 8, 7: 12, 14: 24, 23: 1020, 26: 1024, 38: 2048, 53: 1026}, 1))
+
+    # Saturate bin 53 and leave the other full bins empty
+    # A preamble of 7,290 words puts 65,550 codes into bin 53, whose live count stops at 65,535. The 20 codes
+    # of each other level keep the burst's level counts at MIN_LEVEL_COUNT or more.
+    codes = preamble_codes({17: 20, 29: 20, 35: 20, 53: 3}, 2)
+    record_burst(codes + [53] * (9 * 7290 - len(codes)))
+
+    # Read the record from memory, then keep the live state into a burst with no gap
+    due = case.word - 24
+    case.set_param(due, PREAMBLE_WORDS, 64)
+    case.idle(48)
+    case.burst(RECORD_ONU, 160)
+    case.burst(RECORD_ONU, 160)
+    case.idle(32)
+    return case
+
+
+# Cases of release 1.2 for logic that no other case reaches at the ports
+
+def case_slicer_ends():
+    case = Case("slicer_ends", 114, "the slicer past both ends of its range and with thresholds out of order")
+    # Keep the written thresholds through every burst and take the reliability in steps of eight samples
+    # With no preamble no engine pass runs, and the slowest track step holds the written kernel.
+    case.start(600000, [(PREAMBLE_WORDS, 0), (REL_SHIFT, 7), (STEP_TRACK, 15)])
+
+    # Drive the slicer below its range
+    # ONU 44 sends samples near -25, so three taps at +2.0 put z near -2400. Saturated at -2048, z lies 1,856
+    # from threshold 0, reliability 14, and unsaturated it would lie farther than 2,048 from every threshold.
+    below = snapshot_words([0x7FFF, 0x7FFF, 0x7FFF, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 0, (-192, 0, 192))
+    case.write_onu(case.word, 44, below)
+    case.idle(64)
+    case.burst(44, 60)
+    case.idle(24)
+
+    # Drive the slicer above its range with threshold 0 above the others
+    # Three taps at -2.0 put z near +2400. Saturated at 2047, z lies 1,727 from threshold 0, reliability 13, and
+    # more than 1,920 from thresholds 1 and 2, reliability 15, so the reliability is threshold 0's alone.
+    above = snapshot_words([-0x8000, -0x8000, -0x8000, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 0, (320, 0, 100))
+    case.write_onu(case.word, 44, above)
+    case.idle(64)
+    case.burst(44, 60)
+    case.idle(24)
+
+    # Slice with threshold 1 below threshold 0
+    # Levels 1 and 2 of ONU 3 then reach threshold 1 alone, so their error is taken against target 1. The fastest
+    # track step carries that error into the kernel, and reliabilities in single steps show the kernel.
+    crossed = snapshot_words([0, 0x4000, 0, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 0, (100, -100, 200))
+    case.write_onu(case.word, 3, crossed)
+    due = case.word + 8
+    for number, value in ((REL_SHIFT, 0), (STEP_TRACK, 0)):
+        case.set_param(due, number, value)
+    case.idle(64)
+    case.burst(3, 200)
+    case.idle(32)
+    return case
+
+
+def case_store_cancel():
+    case = Case("store_cancel", 115, "a clear of the ending burst's ONU at eight lane words after the next start")
+    case.start(700000)
+    case.idle(64)
+
+    # Clear the ONU of a qualifying burst as the next burst starts
+    # A clear that is taken in the cycle of the start meets the store while it waits, and must cancel it. The
+    # clear comes at eight offsets so that one meets that cycle at any lane phase. At every offset the ONU must
+    # then start from the default snapshot.
+    case.burst(7, 100)
+    for offset in range(8):
+        start_word, _ = case.burst(12, 60)
+        case.clear_onu(start_word + offset, 7)
+        case.burst(7, 100)
+    case.idle(32)
+    return case
+
+
+def case_aligned_start():
+    case = Case("aligned_start", 116, "a burst that starts on the first word after alignment")
+    postcursor = snapshot_words([0, 0x4000, 0x4000, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 0, (-192, 0, 192))
+    case.start(800000)
+    case.write_onu(case.word, 12, postcursor)
+    case.idle(64)
+    case.burst(3, 100)
+
+    # Start a burst on the first word after alignment
+    # The word time holds while the core is unaligned, so the entry's start is the time of the first word read
+    # after the gap. The last word read before the gap ends on code 63, which output 0 would take through the
+    # postcursor tap of 1.0 if the previous word were not taken as 0.
+    case.burst_entry(case.word - 40, 12, 100, case.time + 24)
+    case.idle(24)
+    case.force_codes(case.word - 1, 4, (63, 63, 63, 63, 63))
+    case.low(48)
+    case.next_time = case.time
+    case.burst(12, 100, entry=False)
+    case.idle(32)
+    return case
+
+
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges)
+
+# Cases that only a rule other than release 1.1's gives
+RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start)}
+
+# Cases whose record rule the generator checks
+RECORD_CASES = (case_record_decay,)
 
 
 # Checks on the generated timing
@@ -859,10 +1014,10 @@ def build(case_function, model_options=None):
     return case, model, expected
 
 
-def file_texts(case, expected):
-    lanes = HEADER + "\n" + "".join(f"{value:016x}\n" for value in case.lane_values)
-    events = HEADER + "\n" + "".join(f"{value:016x}\n" for value in case.event_values) + "f" * 16 + "\n"
-    expect = HEADER + "\n" + "".join(f"{value:024x}\n" for value in expected)
+def file_texts(case, expected, header=HEADER):
+    lanes = header + "\n" + "".join(f"{value:016x}\n" for value in case.lane_values)
+    events = header + "\n" + "".join(f"{value:016x}\n" for value in case.event_values) + "f" * 16 + "\n"
+    expect = header + "\n" + "".join(f"{value:024x}\n" for value in expected)
     return {f"{case.name}.lanes.hex": lanes, f"{case.name}.events.hex": events, f"{case.name}.expect.hex": expect}
 
 
@@ -873,23 +1028,220 @@ def summary_line(case, expected):
             f"barriers={kinds.count(KIND_BARRIER)}")
 
 
-def main():
-    os.makedirs(CASE_FOLDER, exist_ok=True)
-    listing = [HEADER]
-    for case_function in CASES:
-        case, model, expected = build(case_function)
+# Checks of the record rule
+
+class RecordVariant(BlockModel):
+    """The model with wrong counts at some corners, or with release 1.1's rule on one path."""
+    wrong_counts = {}
+    half_path = None
+
+    def update_record(self, old_counts, live_counts, kept=False):
+        rule = "half" if self.half_path == ("kept" if kept else "memory") else self.record_rule
+        counts = update_record(old_counts, live_counts, rule)
+        self.pairs.update(zip(old_counts, live_counts))
+        return [self.wrong_counts.get(pair, count) for pair, count in zip(zip(old_counts, live_counts), counts)]
+
+    def run(self, *arguments):
+        self.pairs = set()
+        return super().run(*arguments)
+
+
+def variant_run(job):
+    case_function, rule, wrong_counts, half_path = job
+    case = case_function()
+    case.finish()
+    variant = type("RecordVariant", (RecordVariant,), {"wrong_counts": wrong_counts, "half_path": half_path})
+    model = variant(record_rule=rule)
+    expected = model.run(case.lane_values, case.event_values, case.notes)
+    return expected, model.pairs
+
+
+def record_bursts(model, expected, onu):
+    """For each burst of the ONU in the stream, its first line and the qualifying stores of the ONU before it."""
+    stores = 0
+    before = []
+    for _, kind, details in model.trace:
+        if kind != "start":
+            continue
+        new_onu, _, _, _, old_onu, reason = details
+        if old_onu == onu and reason == "stored":
+            stores += 1
+        if new_onu == onu:
+            before.append(stores)
+    firsts = [index for index, line in enumerate(expected)
+              if (line >> 82) & 3 == KIND_WORD and (line >> 72) & 0xFF == onu and (line >> 80) & 1]
+    if len(firsts) != len(before):
+        raise ValueError(f"{len(firsts)} bursts of ONU {onu} in the stream against {len(before)} starts")
+    return list(zip(firsts, before))
+
+
+def check_record_rule(case_function, rule, model, expected):
+    """The rule reaches the decisions or reliabilities after two stores, and every corner and path shows."""
+    name = case_function.__name__[len("case_"):]
+    jobs = [(case_function, "half", {}, None), (case_function, rule, {}, None)]
+    jobs += [(case_function, rule, {pair: wrong}, None) for pair, wrong in RECORD_CORNERS]
+    jobs += [(case_function, rule, {}, path) for path in ("memory", "kept")]
+    workers = len(os.sched_getaffinity(0))
+    with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
+        results = pool.map(variant_run, jobs)
+    (other, _), (same, pairs) = results[:2]
+    if same != expected:
+        raise ValueError(f"{name}: the watched model gives another stream")
+
+    # Find the bursts that the two rules tell apart
+    if len(other) != len(expected):
+        raise ValueError(f"{name}: the two rules give streams of {len(other)} and {len(expected)} lines")
+    differing = [index for index, (line, old) in enumerate(zip(expected, other)) if line != old]
+    if any((expected[index] ^ other[index]) >> 54 for index in differing):
+        raise ValueError(f"{name}: the two rules differ outside the decisions and reliabilities")
+    bursts = record_bursts(model, expected, RECORD_ONU)
+    shown = []
+    for number, (first, stores) in enumerate(bursts):
+        end = bursts[number + 1][0] if number + 1 < len(bursts) else len(expected)
+        words = sum(1 for index in differing if first <= index < end)
+        if words and stores >= 2:
+            shown.append(f"burst {number + 1} after {stores} stores in {words} words")
+    if not shown:
+        raise ValueError(f"{name}: no burst of ONU {RECORD_ONU} after two stores differs under the two rules")
+
+    # Meet every corner, and tell a wrong count at it
+    results = results[2:]
+    for ((old, live), wrong), (stream, _) in zip(RECORD_CORNERS, results):
+        if (old, live) not in pairs:
+            raise ValueError(f"{name}: no store meets old count {old} with live count {live}")
+        if stream == expected:
+            raise ValueError(f"{name}: a count of {wrong} for old count {old} and live count {live}, instead of "
+                             f"{decay_count(old, live, rule)}, leaves the stream as it is")
+
+    # Tell release 1.1's rule on each path alone
+    for path, (stream, _) in zip(("memory", "kept"), results[len(RECORD_CORNERS):]):
+        if stream == expected:
+            raise ValueError(f"{name}: release 1.1's rule on the {path} path alone leaves the stream as it is")
+    return (f"checked {name}: the rules differ for ONU {RECORD_ONU} in {', '.join(shown)}, "
+            f"and {len(RECORD_CORNERS)} corners and both paths show")
+
+
+# Checks of the cases for faults that only they show
+
+class FaultVariant(BlockModel):
+    """The model with one fault of a case, which the case's stream must show."""
+    fault = None
+
+    def __init__(self, *arguments, **options):
+        super().__init__(*arguments, **options)
+        self.output = 0
+        self.stored_at = {}
+
+    # Slicer faults, each in one output of the word
+    def slicer(self, y, burst):
+        output = self.output
+        self.output = (output + 1) % 9
+        decision, error, reliability = super().slicer(y, burst)
+        level = (y - (burst.offset << 10)) >> 10
+        thresholds = burst.thresholds
+        if self.fault == "unsaturated below" and output == 4 and level < -2048:
+            reliability = min(15, min(abs(level - th) for th in thresholds) >> burst.rel_shift)
+        if self.fault == "threshold 1 alone" and output == 6:
+            reached = [level >= th for th in thresholds]
+            if reached == [False, True, False]:
+                errors = [sat(sat(level, 12) - burst.targets[i], 9) & 0x1FF for i in (0, 1)]
+                error = signed(errors[0] | errors[1], 9)
+        if self.fault == "top cap bit 1" and output == 1 and level > 2047:
+            caps = [min(15, (2047 - th) >> burst.rel_shift) for th in thresholds]
+            caps[0] |= 2
+            reliability = min(caps)
+        return decision, error, reliability
+
+    # Previous word kept on the first word after alignment
+    def aligned_word(self, lane_word, codes, first, precursor, note):
+        if self.fault == "tail kept":
+            first = False
+        super().aligned_word(lane_word, codes, first, precursor, note)
+
+    # Store written after a clear that meets it while it waits
+    def start_burst(self, lane_word):
+        super().start_burst(lane_word)
+        _, _, (_, _, _, _, old_onu, reason) = self.trace[-1]
+        if reason == "stored":
+            self.stored_at[old_onu] = lane_word
+
+    def execute(self, packet, lane_word):
+        super().execute(packet, lane_word)
+        onu = (packet[0] >> 16) & 0xFF
+        if self.fault == "store after clear" and packet[0] >> 24 == CLEAR_ONU:
+            if lane_word - self.stored_at.get(onu, -100) < 8:
+                self.onu_valid[onu] = True
+
+
+# Faults that each case must show, with the logic that they stand for
+CASE_FAULTS = {
+    "slicer_ends": (("unsaturated below", "an output 4 that does not saturate below the slicer's range"),
+                    ("top cap bit 1", "bit 1 of threshold 0's reliability set in output 1 above the range"),
+                    ("threshold 1 alone", "an output 6 that errs against targets 0 and 1 on threshold 1 alone")),
+    "store_cancel": (("store after clear", "a store that is written after the clear that meets it"),),
+    "aligned_start": (("tail kept", "the previous word kept on the first word after alignment"),),
+}
+
+
+def fault_run(job):
+    case_function, rule, fault = job
+    case = case_function()
+    case.finish()
+    variant = type("FaultVariant", (FaultVariant,), {"fault": fault})
+    model = variant(record_rule=rule)
+    return model.run(case.lane_values, case.event_values, case.notes)
+
+
+def check_faults(case_function, rule, expected):
+    """Each fault of the case changes its stream."""
+    name = case_function.__name__[len("case_"):]
+    faults = CASE_FAULTS[name]
+    jobs = [(case_function, rule, None)] + [(case_function, rule, fault) for fault, _ in faults]
+    workers = len(os.sched_getaffinity(0))
+    with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
+        results = pool.map(fault_run, jobs)
+    if results[0] != expected:
+        raise ValueError(f"{name}: the model with no fault gives another stream")
+    shown = []
+    for (fault, meaning), stream in zip(faults, results[1:]):
+        if stream == expected:
+            raise ValueError(f"{name}: {meaning} leaves the stream as it is")
+        first = next(index for index, (line, other) in enumerate(zip(expected, stream)) if line != other)
+        shown.append(f"{fault} from line {first}")
+    return f"checked {name}: {', '.join(shown)}"
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--rule", choices=RECORD_RULES, default="half",
+                        help="histogram record rule, half for release 1.1 and three_quarters for release 1.2")
+    parser.add_argument("--output", default=CASE_FOLDER, help="case folder")
+    options = parser.parse_args(arguments)
+    folder = options.output
+    header = HEADER if options.rule == "half" else f"// generated by model/make_cases.py --rule {options.rule}; do not edit"
+    model_options = {"record_rule": options.rule}
+
+    os.makedirs(folder, exist_ok=True)
+    listing = [header]
+    cases = CASES + RULE_CASES.get(options.rule, ())
+    for case_function in cases:
+        case, model, expected = build(case_function, model_options)
         check_margins(case, model)
-        for name, text in file_texts(case, expected).items():
-            with open(os.path.join(CASE_FOLDER, name), "w") as handle:
+        if case_function in RECORD_CASES:
+            print(check_record_rule(case_function, options.rule, model, expected), flush=True)
+        if case_function.__name__[len("case_"):] in CASE_FAULTS:
+            print(check_faults(case_function, options.rule, expected), flush=True)
+        for name, text in file_texts(case, expected, header).items():
+            with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
         line = summary_line(case, expected)
         listing.append(line)
         errors, symbols = symbol_error_rate(expected)
         rate = f", SER {errors}/{symbols}" if symbols else ""
         print(f"wrote {line}{rate}", flush=True)
-    with open(os.path.join(CASE_FOLDER, "cases.txt"), "w") as handle:
+    with open(os.path.join(folder, "cases.txt"), "w") as handle:
         handle.write("\n".join(listing) + "\n")
-    print(f"wrote {len(CASES)} cases to {os.path.relpath(CASE_FOLDER, ROOT)}")
+    print(f"wrote {len(cases)} cases to {os.path.relpath(folder, ROOT)}")
 
 
 if __name__ == "__main__":
