@@ -253,3 +253,78 @@ as in ``design.json``.
      - The clear comes from the lane's own synchronized reset, which the
        crossing scheme allows as a reset. Kept as it is.
      - sign-off crossings
+
+Record decay ECO
+----------------
+
+Release 1.2 changes the histogram record's store rule as an engineering
+change on release 1.1's routed database. Findings E1 to E5 came from a
+reading of the ECO's plan, and each names what the ECO does about it and the
+test or run that covers it. The runs are recorded in the ECO record of the
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The rule has corners that a plain sum gets wrong. Small records must
+       decay to 0 (1, 2 and 3 become 0, 1 and 2), 255 must become 191, and a
+       live bin of 2,048 or more overflows a 9-bit sum to 0 unless
+       ``live_b >> 2`` is clamped at 255 first. The kept burst must take the
+       same rule.
+     - high
+     - The specification gives the widths of every term. The RTL takes the
+       product at 10 bits before the shift and keeps the inner clamp.
+     - the model's self-check (all corners, both rules), the release 1.2
+       case ``record_decay`` in the ``stats`` run, which fails on release
+       1.1's RTL, and the equivalence proof of the ECO netlist
+   * - E2
+     - The flow's timing repair resizes and moves any cell, so on a frozen
+       block it would move start cells and change paths that the ECO does not
+       own.
+     - high
+     - The ECO repairs with its own steps. Start cells are locked and held
+       from repair, start nets that no new cell reads are held, buffer
+       removal is off, and a start cell may change only its threshold voltage
+       in the same footprint. The stage stops with an error if a start cell
+       moved or changed otherwise.
+     - sign-off frozen (placement, clock tree) and the goal of no start cell
+       moved
+   * - E3
+     - The fan-in of the record registers traced back to registers holds all
+       64 bin adders, since ``decayed`` reads ``histogram_next`` in the cycle
+       of the live bins' own sums. Importing it whole would place about 4,000
+       cells of unchanged logic and double the loads on the bin registers.
+     - high
+     - Synthesis keeps ``histogram_next``, and the cone stops at every net
+       whose simulated values the signed layout already has, outside the old
+       decay logic. Only the decay adders and clamps are new.
+     - the cone's figures in the ECO record (no bin adder in the cone) and
+       the equivalence proof of the ECO netlist
+   * - E4
+     - Release 1.1 is routed at 69.3% against the project's own ceiling of
+       70%, which leaves 228 um2. A cone with its repair buffers can pass the
+       ceiling, and the fill that is taken out for the edits must come back.
+     - high
+     - The ECO removes the old decay logic whole (423 um2) and builds the
+       cone against budgets, buffers start registers for the cone only where
+       their start paths are close, and fills again after routing.
+     - ``make checks`` on the ECO layout (utilization 70.0%), the goal on
+       the added cell area, the floorplan check on the ECO's DEF before fill
+       and sign-off drc
+   * - E5
+     - On a routed block the router also moves wires of neighbouring nets
+       and of the clock trunks, so rerouting only the changed nets can still
+       change others.
+     - medium
+     - The ECO takes the wires off only the nets whose pins changed, and the
+       bound on rerouted nets allows a tenth more for disturbed neighbours.
+       The clock tree and the supply wiring on M8 and M9 are frozen.
+     - sign-off frozen (clock tree, layers M8, V8 and M9) and the goal on
+       rerouted nets
