@@ -4,6 +4,9 @@ SHELL = /bin/bash
 
 include flow/bmrx/config.mk
 include tools/tools.mk
+include eco/record_decay/source.mk
+include flow/bmrx/record_decay.mk
+include flow/bmrx/record_decay_paths.mk
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
@@ -25,7 +28,8 @@ global_route: $(RESULTS_DIR)/global_route.odb
 route: $(RESULTS_DIR)/route.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
-image: doc/layout/bmrx.png
+IMAGE ?= doc/layout/bmrx.png
+image: $(IMAGE)
 
 # Synthesis
 $(RESULTS_DIR)/synth.v: $(RTL_FILES) $(SDC_FILE) constraints/bmrx_common.sdc tools/synth.tcl flow/bmrx/config.mk
@@ -76,8 +80,8 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/bmrx/gds.py
 	klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(RESULTS_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the signed layout, reduced for the README
-doc/layout/bmrx.png: $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py
-	@mkdir -p doc/layout
+$(IMAGE): $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py
+	@mkdir -p $(dir $(IMAGE))
 	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png klayout -zz -r flow/bmrx/image.py
 	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 $@
 
@@ -126,6 +130,7 @@ signoff:
 	$(MAKE) lane-report
 	$(MAKE) handoff pin-table
 	$(MAKE) image LAYOUT=eco
+	$(MAKE) record-decay-signoff SIGNOFF_OUT=build/signoff_slack
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 

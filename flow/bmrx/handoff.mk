@@ -21,14 +21,15 @@ run_sta = taskset -c $(FLOW_CPUS) sta -no_splash -exit -threads $(NUM_CORES) $(1
 # Lane capture at SS and FF
 LANE_DIR ?= build/lane_report
 LANE_CORNERS = SS FF
-lane-report: doc/lane_capture.rst
+LANE_DOC ?= doc/lane_capture.rst
+lane-report: $(LANE_DOC)
 
 $(LANE_DIR)/lane_%.tsv: $(SIGNED_DEF) $(SIGNED_PARASITICS)/%.spef scripts/lane_report.tcl $(SDC_FILE) constraints/bmrx_common.sdc
 	@mkdir -p $(LANE_DIR)
 	LANE_CORNER=$* LANE_DEF=$(SIGNED_DEF) LANE_SPEF=$(SIGNED_PARASITICS)/$*.spef LANE_REPORT=$@ \
 		$(call run_openroad,scripts/lane_report.tcl,$(LANE_DIR)/lane_$*.log)
 
-doc/lane_capture.rst: $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lane_$(corner).tsv) scripts/lane_report.py $(SIGNED_REPORT)
+$(LANE_DOC): $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lane_$(corner).tsv) scripts/lane_report.py $(SIGNED_REPORT)
 	python3 scripts/lane_report.py --skew-limit $(LANE_SKEW_LIMIT) --signoff-report $(SIGNED_REPORT) --output $@ \
 		$(foreach corner,$(LANE_CORNERS),--report $(corner)=$(LANE_DIR)/lane_$(corner).tsv)
 
