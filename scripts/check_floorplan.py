@@ -120,7 +120,8 @@ def read_def(path):
                     pin["y"] = int(words[index + 3])
             design["pins"][words[1]] = pin
         elif section == "NETS" and words[0] == "-":
-            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+            # Connections stand before the wires, whose points look alike
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\+\s*(?:ROUTED|FIXED|COVER|USE)", statement)[0])
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
             design["nets"][words[1]] = {"connections": connections, "layers": layers}
     return design

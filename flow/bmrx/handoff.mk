@@ -30,6 +30,7 @@ $(LANE_DIR)/lane_%.tsv: $(SIGNED_DEF) $(SIGNED_PARASITICS)/%.spef scripts/lane_r
 		$(call run_openroad,scripts/lane_report.tcl,$(LANE_DIR)/lane_$*.log)
 
 $(LANE_DOC): $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lane_$(corner).tsv) scripts/lane_report.py $(SIGNED_REPORT)
+	@mkdir -p $(dir $@)
 	python3 scripts/lane_report.py --skew-limit $(LANE_SKEW_LIMIT) --signoff-report $(SIGNED_REPORT) --output $@ \
 		$(foreach corner,$(LANE_CORNERS),--report $(corner)=$(LANE_DIR)/lane_$(corner).tsv)
 
