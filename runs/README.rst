@@ -123,3 +123,43 @@ paths and the causes.
      - 0
      - 14,342
      - ``clean_signoff.rst``, ``release.rst``
+   * - record decay ECO, new cells seeded at the mean of their neighbours
+       (router's extraction)
+     - ECO routed
+     - not timed
+     - not timed
+     - not timed
+     - 1,071 tracks
+     - 29,944 router markers
+     - not recorded
+     - ``record_decay.rst``
+   * - record decay ECO, seeds at the median of drivers and readers, repair
+       on estimated and on routed wires (router's extraction)
+     - ECO routed
+     - -161
+     - not recorded
+     - +9.2 (FF)
+     - 0
+     - 0 router markers
+     - not recorded
+     - ``record_decay.rst``
+   * - record decay ECO as committed in fb4b65d: cone built against budgets,
+       fanout tree, isolation buffers and SLVT swaps
+     - ECO to GDS, whole sign-off of release 1.2 with ``--record``
+     - +5.6
+     - 0
+     - +0.5 (func and shift, FF)
+     - 0
+     - 0
+     - 14,562
+     - ``record_decay.rst``, ``record_decay_paths.rst``
+   * - release 1.1 and release 1.2 from a clean checkout of commit 21a8c56
+       (release 1.1 the same layout, byte for byte)
+     - ``make signoff``, and the release run of release 1.2
+     - +5.6, +5.6
+     - 0, 0
+     - +5.9 (shift, FF), +0.5 (func and shift, FF)
+     - 0
+     - 0
+     - 14,342, 14,562
+     - ``clean_signoff.rst``, ``release.rst``

@@ -1,75 +1,122 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` ran once in a fresh clone of commit 502011c, with an empty
-``build/``, and gave SIGNOFF PASS. It built the layout from synthesis to GDS,
-extracted it with the sign-off command, ran the timing ECO on that
-extraction, ran the whole sign-off on the ECO layout, and then the project's
-own checks, the skid entry proof, the lane report, the hand-off views, the
-pin table and the picture, all of which passed. It took about 50 minutes on
-this machine beside DRC seed runs.
+``make signoff`` ran once in a fresh clone of commit 21a8c56, with an empty
+``build/``, and gave SIGNOFF PASS on both configurations. It built release
+1.1 from synthesis to GDS, extracted it with the sign-off command, ran the
+timing ECO on that extraction and the whole sign-off of ``signoff/bmrx.toml``
+on the ECO layout, then the project's own checks, the skid entry proof, the
+lane report, the hand-off views, the pin table and the picture. Then it built
+release 1.2 by ``make record-decay-signoff``: the record decay ECO on release
+1.1's database, the check of its frozen exceptions, the whole sign-off of
+``signoff/bmrx_record_decay.toml``, the project's own checks on the ECO
+layout, its lane report, hand-off views, picture and the comparison of paths.
+Every step passed, and make ended with exit 0 after 81.7 minutes on this
+machine.
 
-Commit 502011c changes only the bench, the model's cases, the proof and the
-documents against commit d1646f5, whose clean run this record held before.
-The layout came out the same: the final and the ECO DEF equal those of the
-clean run of d1646f5 byte for byte, so every layout figure is unchanged. Its
-figures agree with ``runs/signoff.csv`` (the ``record`` check).
+Release 1.1 came out the same as before. Its ECO DEF equals that of the clean
+run of commit 502011c byte for byte (SHA-256 ``2b2cd7cb6ea4``), so every
+figure of release 1.1 is unchanged. Release 1.2's ECO DEF
+(``34b8bc06acfa``) equals the one that the working tree's runs built, whose
+figures ``runs/signoff.csv`` records. Both runs' figures agree with that
+file (the ``record`` check).
 
-Check lines
------------
+Release 1.1 check lines
+-----------------------
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 39 s
-   PASS  size         2 of 2 items passed, 46 s
-   PASS  design       14 of 14 items passed, 47 s
-   PASS  structure    6 of 6 items passed, 59 s
-   PASS  grid         7 of 7 items passed, 61 s
-   PASS  macros       7 of 7 items passed, 87 s
-   PASS  bench        18 of 18 items passed, 90 s
-   PASS  coverage     3 of 3 items passed, 111 s
-   PASS  crossings    6 of 6 items passed, 183 s
-   PASS  equiv        6 of 6 items passed, 236 s
-   PASS  electrical   13 of 13 items passed, 407 s
-   PASS  parasitics   3 of 3 items passed, 409 s
-   PASS  slack        36 of 36 items passed, 415 s
-   PASS  corners      11 of 11 items passed, 416 s
-   PASS  lvs          7 of 7 items passed, 497 s
-   PASS  power        6 of 6 items passed, 742 s
-   PASS  gatesim      24 of 24 items passed, 784 s
-   PASS  routing      5 of 5 items passed, 794 s
-   PASS  drc          3 of 3 items passed, 809 s
-   PASS  rtl          7 of 7 items passed, 864 s
-   PASS  mutants      2 of 2 items passed, 870 s
-   PASS  ir           2 of 2 items passed, 874 s
-   PASS  exceptions   3 of 3 items passed, 982 s
-   PASS  constrained  19 of 19 items passed, 982 s
-   PASS  clocks       28 of 28 items passed, 982 s
-   PASS  sdc          25 of 25 items passed, 982 s
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  macros       7 of 7 items passed, 89 s
+   PASS  bench        18 of 18 items passed, 91 s
+   PASS  crossings    6 of 6 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  electrical   13 of 13 items passed, 244 s
+   PASS  parasitics   3 of 3 items passed, 245 s
+   PASS  slack        36 of 36 items passed, 250 s
+   PASS  corners      11 of 11 items passed, 253 s
+   PASS  lvs          7 of 7 items passed, 411 s
+   PASS  mutants      2 of 2 items passed, 428 s
+   PASS  routing      5 of 5 items passed, 518 s
+   PASS  gatesim      24 of 24 items passed, 518 s
+   PASS  power        6 of 6 items passed, 587 s
+   PASS  drc          3 of 3 items passed, 660 s
+   PASS  ir           2 of 2 items passed, 684 s
+   PASS  rtl          7 of 7 items passed, 688 s
+   PASS  exceptions   3 of 3 items passed, 753 s
+   PASS  clocks       28 of 28 items passed, 753 s
+   PASS  constrained  19 of 19 items passed, 753 s
+   PASS  sdc          25 of 25 items passed, 753 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The notes that limit what was judged:
+Release 1.2 check lines
+-----------------------
 
-- The DRC deck ran on 74 of the die's 368 windows. Further seeds are in the
-  record of the SRAM pin work.
-- Paths that touch ``fakeram_256x64`` are estimates, since the macro has a
-  typical timing view only and takes a 10% derate.
-- ``rtl`` compares the netlist with the RTL at ``scan_en`` = 0, and 209 of
-  39,888 compare points rest on 20,000 random cycles. The equivalence proof
-  of ``make equivalence`` covers the whole ECO netlist from reset.
-- LVS traces the GDS's metal and vias to the cells' pins and extracts no
-  device, because the kit has no LVS deck.
-- One mutant of 30 and two of 20 in control logic survive. ``make
-  skid-proof`` proves that the first changes nothing, and
-  ``tests/README.rst`` argues the other two.
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  structure    6 of 6 items passed, 69 s
+   PASS  macros       7 of 7 items passed, 71 s
+   PASS  bench        18 of 18 items passed, 86 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  crossings    6 of 6 items passed, 188 s
+   PASS  parasitics   3 of 3 items passed, 255 s
+   PASS  electrical   13 of 13 items passed, 262 s
+   PASS  slack        36 of 36 items passed, 270 s
+   PASS  corners      11 of 11 items passed, 273 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  mutants      2 of 2 items passed, 326 s
+   PASS  coverage     3 of 3 items passed, 355 s
+   PASS  gatesim      24 of 24 items passed, 405 s
+   PASS  frozen       10 of 10 items passed, 420 s
+   PASS  lvs          7 of 7 items passed, 498 s
+   PASS  routing      5 of 5 items passed, 537 s
+   PASS  power        6 of 6 items passed, 581 s
+   PASS  ir           2 of 2 items passed, 693 s
+   PASS  drc          3 of 3 items passed, 709 s
+   PASS  exceptions   3 of 3 items passed, 728 s
+   PASS  constrained  19 of 19 items passed, 729 s
+   PASS  clocks       28 of 28 items passed, 729 s
+   PASS  sdc          25 of 25 items passed, 729 s
+   PASS  rtl          7 of 7 items passed, 753 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bmrx_record_decay: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The notes that limit what was judged are those of release 1.1, and for
+release 1.2 these.
+
+- ``frozen`` allows the 4,457 removed cells of the old decay logic, which
+  ``signoff/bmrx_record_decay.except.toml`` lists, and judges every other
+  start cell, the clock tree, ports, pins, pin order, outline and the wiring
+  on M8, V8 and M9.
+- The DRC deck ran on 74 of the die's 368 windows of release 1.2's layout,
+  with the default seed only.
+- ``rtl`` compares at ``scan_en`` = 0, and 209 of 39,888 compare points rest
+  on 20,000 random cycles. ``make equivalence`` proves the whole ECO netlist
+  equal to the patched RTL from reset.
+- The mutants of release 1.2 are those of release 1.1's draw. The same three
+  survive, which ``make skid-proof`` and ``tests/README.rst`` settle.
 
 Own checks
 ----------
@@ -78,125 +125,47 @@ Own checks
    :header-rows: 1
 
    * - Check
-     - Result
+     - Release 1.1
+     - Release 1.2
    * - ``make checks`` (clocks, lane capture, utilization, SLVT)
      - 28 and 3 passed, none failed
+     - 28 and 3 passed, none failed
    * - ``make check-floorplan``
-     - 51 passed, none failed
-   * - ``make scan-check`` on the ECO netlist
-     - 11 chains shifted, no miss
+     - 51 passed on the placed DEF
+     - 51 passed on the ECO's DEF before fill
+   * - ``make scan-check``
+     - 11 chains shifted on the ECO netlist, no miss
+     - 11 chains shifted on the record decay netlist, no miss
    * - ``make reset-x-check``
      - 7 outputs known after the minimum reset from X
+     - the same, on the patched RTL
    * - ``make skid-proof``
-     - proved by k-induction, and the cone check passed
-   * - ``make equivalence`` on the ECO netlist
-     - equivalent (exit 0)
+     - proved by k-induction
+     - the burst controller is unchanged
+   * - ``make equivalence``
+     - the ECO netlist equivalent to the RTL (exit 0)
+     - the record decay netlist equivalent to the patched RTL (exit 0)
+   * - ``make record-decay-except-check``
+     -
+     - the committed exceptions list the 4,457 removed cells
+   * - ``make record-decay-paths``
+     -
+     - ``runs/record_decay_paths.rst``
 
 Worst paths
 -----------
 
-These are the worst path of each mode at SS and FF in the sign-off's own
-reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner, check
-     - Slack (ps)
-     - Start
-     - End
-   * - func, SS, setup
-     - +5.6
-     - ``u_slice3.stage4_sum[6]``
-     - ``u_slice3.u_slicer.reliability[0]``
-   * - func, SS, hold
-     - +25.6
-     - ``cfg_data[18]``
-     - ``u_burst.skid_word[18]``
-   * - func, FF, setup
-     - +167.4
-     - ``lane2_valid``
-     - ``u_lane2.capture_valid``
-   * - func, FF, hold
-     - +9.6
-     - ``u_slice5.stage4_sum[5]``
-     - ``u_slice5.stage4_sum[2]``
-   * - shift, SS, setup
-     - +145.2
-     - ``u_lane0.fifo_entries[37]``
-     - ``u_align.read_pointer[2][0]`` (crossing bound)
-   * - shift, SS, hold
-     - +25.6
-     - ``cfg_data[18]``
-     - ``u_burst.skid_word[18]``
-   * - shift, FF, setup
-     - +428.9
-     - ``u_lane0.fifo_entries[37]``
-     - ``u_align.read_pointer[2][0]`` (crossing bound)
-   * - shift, FF, hold
-     - +5.9
-     - ``lane1_data[12]``
-     - ``u_lane1.capture_data[12]``
-
-The worst setup path, at SS in the functional mode:
+Release 1.1's worst paths are as before: setup +5.6 ps from
+``u_slice3.stage4_sum[6]`` to ``u_slice3.u_slicer.reliability[0]`` (func,
+SS), and hold +5.9 ps from ``lane1_data[12]`` to
+``u_lane1.capture_data[12]`` (shift, FF). Release 1.2 keeps that setup path
+as its worst. Its worst hold is the scan path below, at FF in both modes.
 
 .. code-block:: text
 
-   Startpoint: u_slice3.stage4_sum[6]$_DFF_P_
-               (rising edge-triggered flip-flop clocked by core_clk)
-   Endpoint: u_slice3.u_slicer.reliability[0]$_DFF_P_
-             (rising edge-triggered flip-flop clocked by core_clk)
-                                           0.9872   data arrival time
-                                           0.9928   data required time
-                                           0.0056   slack (MET)
+   Startpoint: u_stats.store_counts[40][6]$_DFF_P_
+   Endpoint: u_stats.stored_counts[40][5]$_DFF_P_ (scan input)
+                                           0.0005   slack (MET)
 
-The worst hold path, at FF in shift:
-
-.. code-block:: text
-
-   Startpoint: lane1_data[12] (input port clocked by lane1_clk)
-   Endpoint: u_lane1.capture_data[12]$_DFF_P_
-             (rising edge-triggered flip-flop clocked by lane1_clk)
-                                           0.0633   data arrival time
-                                           0.0573   data required time
-                                           0.0059   slack (MET)
-
-What changed
-------------
-
-Against the clean run of commit d1646f5, the bench gained two runs and
-merged the three runs of ``resets`` into one run of three passes, so it still
-has 12. The new runs hold the ``slicer_carry`` case, which kills the carry
-mutant of slice 7, and the ``reset_edges`` case, which puts a configuration
-word into each of the three edges before ``cfg_ready`` falls for a core reset,
-once with all clocks at one period and once with the lane clocks 1 ps slower
-and then 1 ps faster than ``core_clk``. Every reset is now held to 8 edges of
-each clock that it clears. No RTL, constraint or flow file changed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Clean run of d1646f5
-     - This run
-   * - final and ECO DEF
-     - ``a9b126176356``, ``2b2cd7cb6ea4`` (SHA-256)
-     - the same
-   * - mutants, all and control
-     - 28 of 30, 18 of 20
-     - 29 of 30, 18 of 20
-   * - coverage, lines and branches
-     - 99.2%, 97.9%
-     - 99.2%, 97.9%
-   * - longest bench run (cycles)
-     - 5,911
-     - 11,516
-   * - RTL simulation of all runs (s)
-     - 0.57
-     - 0.88
-   * - ``rtl`` compare points on random cycles
-     - 519 of 39,888
-     - 209 of 39,888
-   * - bench, mutants and gatesim checks, seconds beside other runs
-     - 85, 595, 662
-     - 90, 870, 784
+Both flops took SLVT cells for setup on the cone's paths, and the scan path
+between them is a start net that the ECO holds from repair.
