@@ -4,9 +4,6 @@ SHELL = /bin/bash
 
 include flow/bmrx/config.mk
 include tools/tools.mk
-include eco/record_decay/source.mk
-include flow/bmrx/record_decay.mk
-include flow/bmrx/record_decay_paths.mk
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
@@ -130,7 +127,6 @@ signoff:
 	$(MAKE) lane-report
 	$(MAKE) handoff pin-table
 	$(MAKE) image LAYOUT=eco
-	$(MAKE) record-decay-signoff SIGNOFF_OUT=build/signoff_slack
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 

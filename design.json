@@ -72,15 +72,15 @@
     "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
-      "+test=config_race",
+      "+test=back_to_back:aligned_start",
+      "+test=config_race:store_cancel",
       "+test=map_errors",
-      "+test=saturation",
+      "+test=saturation:slicer_ends",
       "+test=resets +reset_shift=0.2:0.55:0.85 +lane_phase0=100:500:229 +lane_phase1=340:20:244 +lane_phase2=610:260:259",
       "+test=reset_cycles +reset_cycle=0:1:2:3:4 +reset_shift=0.1:0.3:0.5:0.7:0.9 +lane_phase0=60:420:700:180:530 +lane_phase1=300:80:250:610:460 +lane_phase2=540:650:10:390:130",
       "+test=lanes_apart +reset_shift=0.15:0.45:0.8 +lane_phase0=30:610:350 +lane_phase1=270:110:690 +lane_phase2=520:400:180",
       "+test=phases +lane_phase0=0:700:248 +lane_phase1=241:360:263 +lane_phase2=482:15:278",
-      "+test=stats",
+      "+test=stats:record_decay",
       "+test=slicer_carry:reset_edges +lane_phase0=150:480 +lane_phase1=370:10 +lane_phase2=590:250",
       "+test=reset_cycles:reset_edges +lane_period=724:722 +reset_shift=0.01 +lane_phase0=60:200 +lane_phase1=300:440 +lane_phase2=540:680"
     ]

@@ -14,19 +14,3 @@ bmrx,setup_slack_ns,0.005578
 bmrx,synth_cells,90279
 bmrx,timed_endpoints,53542
 bmrx,wire_length_um,640267
-bmrx_record_decay,added_cell_area_um2,220.683
-bmrx_record_decay,bench_cycles,3979
-bmrx_record_decay,bench_symbols_per_cycle,9
-bmrx_record_decay,cell_area_um2,14562.2
-bmrx_record_decay,core_area_um2,23164.4
-bmrx_record_decay,die_area_um2,34565.4
-bmrx_record_decay,excepted_endpoints,1260
-bmrx_record_decay,exceptions,14
-bmrx_record_decay,hold_slack_ns,0.000481
-bmrx_record_decay,max_delays_ns,0.72338
-bmrx_record_decay,period_ns,0.72338
-bmrx_record_decay,power_mw,129.151
-bmrx_record_decay,setup_slack_ns,0.005578
-bmrx_record_decay,synth_cells,90480
-bmrx_record_decay,timed_endpoints,53542
-bmrx_record_decay,wire_length_um,653869

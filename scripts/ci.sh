@@ -29,9 +29,6 @@ step model python3 model/check_model.py
 # Judge the bench, coverage and mutants on the RTL
 step function signoff run signoff/bmrx.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Build release 1.2's sources and cases, and judge its bench
-step record_decay_function bash -c "make record-decay-source && signoff run signoff/bmrx_record_decay.toml --only lock,design,bench --out build/ci/record_decay_function"
-
 # Run the RTL from X through the minimum resets
 step reset_x make reset-x-check
 
@@ -65,12 +62,6 @@ step scan make scan-check SCAN_NETLIST=build/bmrx/eco.v
 
 # Prove the repaired netlist equal to the RTL
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/bmrx/eco.v
-
-# Take the record decay ECO through detailed routing on the repaired layout
-step record_decay make record-decay SIGNOFF_OUT=build/signoff_slack
-
-# Hold the ECO layout to its start
-step record_decay_frozen signoff run signoff/bmrx_record_decay.toml --only frozen --out build/ci/record_decay_frozen
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
