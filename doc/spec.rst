@@ -602,7 +602,23 @@ root at the hub, clear of the lane capture strip. The tree reaches the slices,
 the statistics, the controller and the SRAM clock pins, which hang on the
 register tree. The estimate at SS is 70 ps of trunk, 200 ps of tree and 30 ps
 for one clock-gate level, 300 ps against the 380 ps limit, with skew at most
-60 ps. The ``dec_*`` and ``cfg_ready`` flops are clocked from an early
+60 ps.
+
+Each SRAM's clock passes its own ``clock_gate`` (``u_snapN.u_clock_gate`` and
+``u_histN.u_clock_gate``). The gate takes the branch net above the nearest
+ungated leaf, where the other clock gates take their clock, and stands below
+the macro band, since the band and its channels hold no rows. A leaf buffer
+of its own after the gate drives the way to the macro pin at the north end of
+the macro, which the gate alone could not do within the macro's 227 ps
+transition limit. So a macro clock pin sits at the depth of the gated
+registers, and the insertion and skew limits count it among the core sinks.
+The gate's enable is the flop that drives ``ce_in`` of all 12 macros. The gate
+latches its enable while the clock is low, so the macro sees an edge exactly
+in the cycles in which ``ce_in`` is high. An enable one stage earlier would
+open the gate one edge before the access and lose it. The macro inputs have
+no hold stage of their own. Their write data changes only at the swap and on
+configuration words, and on the workload all data and address pins of the 12
+macros together draw under 0.01 mW. The ``dec_*`` and ``cfg_ready`` flops are clocked from an early
 branch, ahead of every clock gate. Each lane clock has its own small tree inside its capture region, with
 at most 60 ps of skew over the lane's 19 capture flops.
 
@@ -743,6 +759,39 @@ the last span at the core edge, which is fed from one side only and drops four
 times as much, uneven activity, and dynamic drop, so it reads low over the
 logic.
 
+Workload power
+--------------
+
+Power is judged on the workload run at TT with the sign-off's extraction,
+with 3 mW added for each SRAM macro as the limits require. Release 2.0 must
+meet these goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - Workload power ``power_mw``
+     - at most 85.0 mW
+   * - Macro power ``macro_power_mw``, the 36 mW added included
+     - at most 38.0 mW
+   * - The rest, ``power_mw - macro_power_mw``
+     - at most 47.0 mW
+
+Release 1.2 drew 129.2 mW, 82.2 mW of it in the macros: 36 mW added, 1.55 mW
+of leakage and 44.6 mW of clock pin energy, since the macro's view charges
+1.345 pJ on every clock edge whatever ``ce_in`` holds. On the workload each
+macro is accessed in 0.075% of the cycles. With its clock gated by the flop
+that drives ``ce_in``, a macro's clock pin energy falls to about 0.003 mW, so
+the macros draw about 37.6 mW, and 38.0 mW leaves 0.4 mW for edges beyond the
+accesses. The rest is bound at release 1.2's 46.98 mW, rounded up. The gated
+leaf buffers of the macro clocks save about 0.3 mW of it, which is the margin
+for a block that is placed and repaired anew. The bound on the total is the
+sum of the two. The saving rests on the macro's Liberty view, so for a real
+memory it is an estimate. The run record "Power recovery" gives the figures
+behind each step and the energy of one access, with which you can scale the
+macro power to another access rate.
+
 Test
 ----
 
@@ -753,7 +802,9 @@ domain. No chain crosses a domain or ends on a synchronizer stage. They are
 stitched by location after the first global placement. ``scan_en`` drives
 every scan enable and the test enable of every ``clock_gate``. Clock gates
 cover the slices and the hub between bursts, the histogram bins outside the
-preamble, and the staging and store registers.
+preamble, the staging and store registers, and each SRAM's clock outside its
+accesses. In shift mode ``scan_en`` opens every gate, so the SRAMs see every
+shift edge as they did before their clocks were gated.
 
 Unit boundaries
 ---------------

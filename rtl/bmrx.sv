@@ -516,6 +516,7 @@ module bmrx #(
     // Store snapshot bits 63:0
     sram_256x64 u_snap0 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -526,6 +527,7 @@ module bmrx #(
     // Store snapshot bits 127:64
     sram_256x64 u_snap1 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -536,6 +538,7 @@ module bmrx #(
     // Store snapshot bits 191:128
     sram_256x64 u_snap2 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -546,6 +549,7 @@ module bmrx #(
     // Store snapshot bits 255:192
     sram_256x64 u_snap3 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -556,6 +560,7 @@ module bmrx #(
     // Store histogram bins 0 to 7
     sram_256x64 u_hist0 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -566,6 +571,7 @@ module bmrx #(
     // Store histogram bins 8 to 15
     sram_256x64 u_hist1 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -576,6 +582,7 @@ module bmrx #(
     // Store histogram bins 16 to 23
     sram_256x64 u_hist2 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -586,6 +593,7 @@ module bmrx #(
     // Store histogram bins 24 to 31
     sram_256x64 u_hist3 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -596,6 +604,7 @@ module bmrx #(
     // Store histogram bins 32 to 39
     sram_256x64 u_hist4 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -606,6 +615,7 @@ module bmrx #(
     // Store histogram bins 40 to 47
     sram_256x64 u_hist5 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -616,6 +626,7 @@ module bmrx #(
     // Store histogram bins 48 to 55
     sram_256x64 u_hist6 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),
@@ -626,6 +637,7 @@ module bmrx #(
     // Store histogram bins 56 to 63
     sram_256x64 u_hist7 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .enable       (sram_enable),
         .write_enable (sram_write_enable),
         .address      (sram_address),

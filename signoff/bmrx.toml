@@ -1,4 +1,4 @@
-# Witherod-BMRX sign-off, as implemented
+# Witherod-BMRX release 2.0 sign-off, as implemented
 
 include = "signoff/bmrx.limits.toml"
 design = "design.json"
@@ -60,3 +60,27 @@ name = "fakeram_256x64"
 
 [power]
 workload = "test=workload"
+
+# Power goals of release 2.0, derived in the power recovery record
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 38.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 47.0
+
+# Macro clock gates held closed in store writes
+[[fault]]
+patch = "tests/faults/gate_closed_store.patch"
+fails = "bench"
+
+# Macro clock gates held closed in prefetch reads
+[[fault]]
+patch = "tests/faults/gate_closed_prefetch.patch"
+fails = "bench"

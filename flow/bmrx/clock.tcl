@@ -7,16 +7,26 @@ load_stage_corners place
 # Estimate clock wires on M5
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Take the SRAM clock pins off the tree
+# Take the SRAM clock gates off the tree
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. They hang on the register tree after it is built.
+# ahead of the registers. Each macro's gate hangs on the register tree after
+# it is built, with the macro pin left on the gate's output.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    [$inst findITerm clk] disconnect
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock: [$inst getName] is not clocked by a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
     lappend srams $inst
+    lappend sram_gates $gate
 }
-puts "clock: took [llength $srams] SRAM clock pins off core_clk"
+puts "clock: took the gates of [llength $srams] SRAM clock pins off core_clk"
 
 # Find the middle of the hub
 set hub_x 0.0
@@ -65,9 +75,11 @@ clock_tree_synthesis \
     -buf_list [list BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L $::env(CLOCK_BUFFER) BUFx16f_ASAP7_75t_L] \
     -max_skew $::env(CLOCK_MAX_SKEW)
 
-# Hang each SRAM on the register tree
-# A buffer of its own, on the branch net above the nearest ungated leaf, keeps
-# the long way to the macro pin off the leaf nets of the registers.
+# Hang each SRAM's gate on the register tree
+# The gate takes the branch net above the nearest ungated leaf, where the
+# other clock gates take their clock, and stands below the macro band, which
+# has no rows. A buffer of its own after the gate drives the long way to the
+# macro pin, which the gate alone could not within the macro's transition limit.
 proc ungated_leaf {net} {
     while {1} {
         set driver ""
@@ -93,7 +105,7 @@ foreach inst [$block getInsts] {
     }
 }
 set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
-foreach inst $srams {
+foreach inst $srams gate $sram_gates {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -108,16 +120,22 @@ foreach inst $srams {
         }
     }
     set branch [[$best findITerm A] getNet]
+    set gated [$pin getNet]
+    set below [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
+    [$gate findITerm CLK] connect $branch
+    $gate setLocation [expr {$x - [ord::microns_to_dbu $::env(CLOCK_SRAM_GATE_OFFSET)]}] $below
+    $gate setPlacementStatus PLACED
     set name clock_[string map {. _} [lindex [split [$inst getName] .] 0]]
     set buffer [odb::dbInst_create $block $sram_buffer $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $x [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
+    $buffer setLocation $x $below
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s clk by %s on %s, leaf %.1f um away" [$inst getName] $name [$branch getName] [ord::dbu_to_microns $best_distance]]
+    puts [format "clock: %s clk by %s after %s on %s, leaf %.1f um away" [$inst getName] $name [$gate getName] [$branch getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Clock the cfg_ready flop from a branch of its own

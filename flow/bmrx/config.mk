@@ -94,6 +94,8 @@ export CLOCK_MAX_SKEW = 40
 # Configuration input registers hang on buffers of their own, this many to one.
 export CLOCK_PORT_GROUP = 12
 export CLOCK_PORT_BUFFER = BUFx6f_ASAP7_75t_L
+# Each SRAM's clock gate stands this far west of its leaf buffer, in um.
+export CLOCK_SRAM_GATE_OFFSET = 2
 
 # Timing repair after the tree, in ps
 export SETUP_SLACK_MARGIN = 5
