@@ -126,6 +126,7 @@ signoff:
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) lane-report
 	$(MAKE) handoff pin-table
+	$(MAKE) check-abstract
 	$(MAKE) image LAYOUT=eco
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)

@@ -29,6 +29,9 @@ step model python3 model/check_model.py
 # Judge the bench, coverage and mutants on the RTL
 step function signoff run signoff/bmrx.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# Show the abstract check failing on a moved pin
+step abstract_check make check-abstract-test
+
 # Run the RTL from X through the minimum resets
 step reset_x make reset-x-check
 

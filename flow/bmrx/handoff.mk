@@ -135,6 +135,42 @@ $(HANDOFF_WORK)/readback/layout.txt: $(HANDOFF_DIR)/bmrx.odb $(HANDOFF_DIR)/bmrx
 pin-table: $(HANDOFF_DIR)/bmrx.lef scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $< --rtl rtl/bmrx.sv --document doc/integration.rst
 
+# Abstract against release 1.2's
+# Obstructions may differ, and the check only notes them. Like the pin table,
+# the target first writes the abstract from the signed layout if it is older.
+ABSTRACT_REFERENCE ?= doc/abstract/bmrx_release_1_2.lef
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/bmrx.lef
+.PHONY: check-abstract check-abstract-test
+check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_REFERENCE) scripts/check_abstract.py
+	python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE) --lef $(ABSTRACT_LEF)
+
+# Bad inputs of the abstract check
+# Each case gives a copy of the reference, the exit status it must give and a
+# line its output must hold. Status 1 is a difference and 2 an unreadable file.
+ABSTRACT_CHECK_DIR ?= build/checks/abstract
+ABSTRACT_MOVED_PIN ?= cfg_data[0]
+ABSTRACT_MOVE ?= 0.048
+abstract_case = python3 scripts/check_abstract.py --reference $(ABSTRACT_REFERENCE) --lef $(1) > $(ABSTRACT_CHECK_DIR)/$(2).txt 2>&1; \
+	status=$$?; cat $(ABSTRACT_CHECK_DIR)/$(2).txt; \
+	test $$status -eq $(3) || { echo "check-abstract-test: $(2) gave status $$status, expected $(3)"; exit 1; }; \
+	grep -qF -- '$(4)' $(ABSTRACT_CHECK_DIR)/$(2).txt || { echo "check-abstract-test: $(2) lacks '$(4)'"; exit 1; }
+check-abstract-test: $(ABSTRACT_REFERENCE) scripts/check_abstract.py
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	$(call abstract_case,$(ABSTRACT_REFERENCE),same,0,check_abstract: PASS)
+	awk -v pin='$(ABSTRACT_MOVED_PIN)' -v step=$(ABSTRACT_MOVE) \
+		'NR == 1 && /^#/ { print "# Copy of the release 1.2 abstract with " pin " moved by " step " um, written by make check-abstract-test."; next } \
+		$$1 == "PIN" { inside = ($$2 == pin) } \
+		inside && $$1 == "RECT" { printf "        RECT  %.3f %s %.3f %s ;\n", $$2 + step, $$3, $$4 + step, $$5; moved++; next } \
+		{ print } END { exit moved != 1 }' $(ABSTRACT_REFERENCE) > $(ABSTRACT_CHECK_DIR)/moved_pin.lef
+	$(call abstract_case,$(ABSTRACT_CHECK_DIR)/moved_pin.lef,moved_pin,1,FAIL  pin $(ABSTRACT_MOVED_PIN): )
+	sed -e '/^  OBS$$/,/^  END$$/{/LAYER M8 ;/,+1d}' $(ABSTRACT_REFERENCE) > $(ABSTRACT_CHECK_DIR)/obstruction.lef
+	$(call abstract_case,$(ABSTRACT_CHECK_DIR)/obstruction.lef,obstruction,0,NOTE  obstructions: M8 rectangle)
+	sed -e '0,/USE SIGNAL ;/s//USE SIGNAL ;\n    ANTENNAMODEL OXIDE1 ;/' $(ABSTRACT_REFERENCE) > $(ABSTRACT_CHECK_DIR)/unknown_statement.lef
+	$(call abstract_case,$(ABSTRACT_CHECK_DIR)/unknown_statement.lef,unknown_statement,2,unknown statement)
+	rm -f $(ABSTRACT_CHECK_DIR)/absent.lef
+	$(call abstract_case,$(ABSTRACT_CHECK_DIR)/absent.lef,absent,2,check_abstract: ERROR)
+	@echo "check-abstract-test: PASS, the check passed the reference and the changed obstructions, and failed the moved pin, the unknown statement and the absent file"
+
 # Keep the read-back and lane tables between runs
 .SECONDARY: $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/lane_$(corner).tsv) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/netlist_$(corner).tsv $(HANDOFF_WORK)/readback/macro_$(corner).tsv)
