@@ -144,6 +144,7 @@ def update_record(old_counts, live_counts, rule="half"):
 
 # Lane capture and alignment
 
+LANE_NUMBERS = (0, 1, 2)
 LANE_FIFO_DEPTH = 8
 RESERVE_FILL = 2
 CROWDED_FILL = 7
@@ -155,7 +156,10 @@ RESET_SHIFT_MAX = 6
 POINTER_DELAYS = (4, 5, 6)
 
 # Reset synchronizer delays in cycles after the port edge: lane write side on and off, core side on and off
-RESET_DELAYS = ((1, 2, 3, 3), (3, 4, 4, 4), (1, 2, 4, 4), (3, 4, 3, 3))
+# A pulse is timed from lane 0's edge. A lane whose edges come later than lane 0's by more than the pulse's
+# fraction of a cycle counts each edge of the pulse one word earlier, so its write side may leave reset one word
+# after the port rises.
+RESET_DELAYS = ((1, 1, 3, 3), (3, 4, 4, 4), (1, 1, 4, 4), (3, 4, 3, 3))
 RESET_SHIFTS = (0, RESET_SHIFT_MAX)
 
 # Lane words around a reset in which the timing may decide where the reads stop
@@ -204,11 +208,12 @@ def in_any(intervals, cycle):
     return any(begin <= cycle < end for begin, end in intervals)
 
 
-def simulate_lanes(valids, resets, timing):
+def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS):
     count = len(valids)
     cycles = count + 2 * LANE_FIFO_DEPTH + max(timing.pointer_delays)
 
     # Reset intervals of each domain
+    # The core reset has its own synchronizer in each lane clock, with the timing of the lane reset's.
     lane_write_resets = [[] for _ in range(3)]
     lane_read_resets = [[] for _ in range(3)]
     core_resets = []
@@ -218,8 +223,9 @@ def simulate_lanes(valids, resets, timing):
         if mask & RESET_CORE:
             core_resets.append((fall + timing.core_on + 1, fall + length + timing.core_off + 1))
         for lane in range(3):
-            if mask & (2 << lane):
+            if mask & (2 << lane) or mask & RESET_CORE and lane in core_reset_lanes:
                 lane_write_resets[lane].append((fall + timing.lane_on, fall + length + timing.lane_off))
+            if mask & (2 << lane):
                 lane_read_resets[lane].append((fall + timing.core_on, fall + length + timing.core_off))
         reset_cycles.append(fall + timing.core_on + (0 if mask & ~RESET_CORE else 1))
 
@@ -274,12 +280,20 @@ def simulate_lanes(valids, resets, timing):
     flush_ends = [end + FLUSH_CYCLES for _, end in core_resets]
     for cycle in range(cycles):
         ready = [not in_any(lane_read_resets[lane], cycle) for lane in range(3)]
+        following = in_any(core_resets, cycle) or any(end - FLUSH_CYCLES <= cycle < end for end in flush_ends)
         fills = [0, 0, 0]
         heads = [None, None, None]
         for lane in range(3):
             epoch, written = visible(lane, cycle)
             if not ready[lane]:
                 read_index[lane] = 0
+                read_epoch[lane] = epoch
+                continue
+
+            # Follow the write pointers in and after a core reset
+            # The read pointer takes the write pointer that the core reset zeroes in the lane.
+            if following:
+                read_index[lane] = written
                 read_epoch[lane] = epoch
                 continue
             if epoch != read_epoch[lane]:
@@ -289,12 +303,7 @@ def simulate_lanes(valids, resets, timing):
                 raise ValueError(f"{timing}: lane {lane} FIFO overruns at cycle {cycle}")
             if fills[lane]:
                 heads[lane] = epochs[lane][epoch][read_index[lane]]
-
-        # Follow the write pointers in and after a core reset
-        if in_any(core_resets, cycle) or any(end - FLUSH_CYCLES <= cycle < end for end in flush_ends):
-            for lane in range(3):
-                if ready[lane]:
-                    read_index[lane] += fills[lane]
+        if following:
             aligned = False
             continue
 
@@ -356,10 +365,10 @@ def check_valid_rule(valids, resets, schedule):
             raise ValueError(f"lane word {word}: valid rises too soon after a reset")
 
 
-def lane_align(valids, resets):
+def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS):
     schedules = {}
     for timing in lane_timings(bool(resets)):
-        schedule = simulate_lanes(valids, resets, timing)
+        schedule = simulate_lanes(valids, resets, timing, core_reset_lanes)
         schedules.setdefault(schedule.key(), schedule)
     schedules = list(schedules.values())
     reference = max(schedules, key=lambda schedule: len(schedule.reads))
@@ -411,6 +420,10 @@ class Burst:
 
 
 class BlockModel:
+    # Lanes whose write side the core reset clears
+    # A fault check of the generator leaves one out.
+    core_reset_lanes = LANE_NUMBERS
+
     def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half"):
         if not 3 <= kernel_span <= 6:
             raise ValueError("KERNEL_SPAN must be 3 to 6")
@@ -805,7 +818,7 @@ class BlockModel:
                   for event in events if (event >> 33) & 0x7 == EVENT_RESET]
         others = []
         if schedule is None:
-            schedule, schedules = lane_align(valids, resets)
+            schedule, schedules = lane_align(valids, resets, self.core_reset_lanes)
             others = [other for other in schedules if other is not schedule]
         self.read = [word in schedule.words for word in range(len(lane_words))]
         reads = schedule.reads

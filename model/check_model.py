@@ -9,8 +9,8 @@ sys.dont_write_bytecode = True
 
 import bmrx_model
 from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, RECORD_RULES,
-                        BlockModel, decay_count, default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat,
-                        stream_problem, symbol_error_rate, unpack_snapshot, update_record)
+                        RESET_CORE, BlockModel, decay_count, default_snapshot, divide_toward_zero, lane_align,
+                        pack_snapshot, sat, stream_problem, symbol_error_rate, unpack_snapshot, update_record)
 import make_cases
 
 RATE_LIMIT = 1e-3
@@ -112,6 +112,25 @@ def check_lanes():
         print(f"     {error}")
     check(refused, "a lane rising 5 words early stops the model")
 
+    # Ignore valid on every lane after a core reset
+    # Valid rises 25 words after the reset, on the first sample after the ignore period at the earliest timing,
+    # and again after a gap of 32 words.
+    core_reset = [(48, RESET_CORE, 8)]
+    rises = [(0, 0, 0)] * 73 + [(1, 1, 1)] * 4 + [(0, 0, 0)] * 32 + [(1, 1, 1)] * 40
+
+    def aligned_words(cleared=(0, 1, 2)):
+        try:
+            schedule, _ = lane_align(rises, core_reset, cleared)
+        except ValueError as error:
+            print(f"     {error}")
+            return None
+        return [word for _, word, first in schedule.reads if first]
+
+    check(aligned_words() == [109], "valid rising 25 words after a core reset is ignored on every lane")
+    for lane in range(3):
+        cleared = tuple(other for other in range(3) if other != lane)
+        check(aligned_words(cleared) != [109], f"a lane {lane} that the core reset does not clear changes the reads")
+
 
 def check_barrier_rule():
     expected = make_cases.build(make_cases.case_reset_cycles)[2]
@@ -126,9 +145,13 @@ def check_barrier_rule():
 
 
 def check_case_files(model_options):
-    for case_function in make_cases.CASES:
+    rule = model_options["record_rule"]
+    header = make_cases.header_line(rule)
+    listing = [header]
+    for case_function in make_cases.rule_cases(rule):
         case, _, expected = make_cases.build(case_function, model_options)
-        texts = make_cases.file_texts(case, expected)
+        listing.append(make_cases.summary_line(case, expected))
+        texts = make_cases.file_texts(case, expected, header)
         for name, text in texts.items():
             path = os.path.join(make_cases.CASE_FOLDER, name)
             if not os.path.exists(path):
@@ -136,6 +159,12 @@ def check_case_files(model_options):
                 continue
             with open(path) as handle:
                 check(handle.read() == text, f"{name} matches the model")
+    path = os.path.join(make_cases.CASE_FOLDER, "cases.txt")
+    listed = ""
+    if os.path.exists(path):
+        with open(path) as handle:
+            listed = handle.read()
+    check(listed == "\n".join(listing) + "\n", f"cases.txt lists the {len(listing) - 1} cases of the {rule} rule")
 
 
 def check_rate(model_options):
@@ -175,8 +204,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop-words", type=int, default=LOOP_WORDS)
     parser.add_argument("--kernel-span", type=int, default=KERNEL_SPAN)
+    parser.add_argument("--rule", choices=RECORD_RULES, default="three_quarters",
+                        help="histogram record rule of the cases in tests/cases")
     arguments = parser.parse_args()
-    model_options = {"loop_words": arguments.loop_words, "kernel_span": arguments.kernel_span}
+    model_options = {"loop_words": arguments.loop_words, "kernel_span": arguments.kernel_span,
+                     "record_rule": arguments.rule}
 
     print("checking constants and arithmetic", flush=True)
     check_constants()

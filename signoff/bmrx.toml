@@ -84,3 +84,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gate_closed_prefetch.patch"
 fails = "bench"
+
+# A lane's write side that the core reset does not clear
+[[fault]]
+patch = "tests/faults/core_reset_lane.patch"
+fails = "bench"
