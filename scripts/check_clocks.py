@@ -9,6 +9,7 @@ from collections import defaultdict
 CORNERS = ["slow", "fast"]
 LANES = ["lane0_clk", "lane1_clk", "lane2_clk"]
 CAPTURE_FLOPS = 19
+MACROS = 12
 
 
 class Checker:
@@ -52,8 +53,8 @@ def read_report(path, checker):
                 key = (row["corner"], row["clock"])
                 early = float(row["early_ps"])
                 late = float(row["late_ps"])
-                if row["kind"] == "latency":
-                    latencies[key].append((row["pin"], early, late))
+                if row["kind"] in ("latency", "macro"):
+                    latencies[key].append((row["pin"], early, late, row["kind"]))
                 elif row["kind"] == "capture":
                     captures[key].append((row["pin"], early, late, float(row["setup_ps"]), float(row["hold_ps"])))
                 else:
@@ -87,14 +88,19 @@ def main():
             captures[key].extend(rows)
 
     for corner in CORNERS:
-        # Core clock insertion and skew over its registers
+        # Core clock insertion and skew over its registers and macro pins
         rows = latencies.get((corner, "core_clk"), [])
         if not rows:
             checker.item(f"core_clk {corner}", False, "no register latency in the reports")
             continue
+        macros = [row for row in rows if row[3] == "macro"]
+        checker.item(f"core_clk macro pins {corner}", len(macros) == MACROS,
+                     f"{len(macros)} of {MACROS} in the report" + (
+                         f", {min(row[1] for row in macros):.1f} to {max(row[2] for row in macros):.1f} ps" if macros else ""))
         latest = max(rows, key=lambda row: row[2])
         checker.item(f"core_clk insertion {corner}", latest[2] <= insertion_limit,
-                     f"{latest[2]:.1f} ps late at {latest[0]}, limit {insertion_limit:.0f} ps, {len(rows)} registers")
+                     f"{latest[2]:.1f} ps late at {latest[0]}, limit {insertion_limit:.0f} ps, "
+                     f"{len(rows) - len(macros)} registers and {len(macros)} macro pins")
         middles = sorted((middle(row[1], row[2]), row[0]) for row in rows)
         skew = middles[-1][0] - middles[0][0]
         checker.item(f"core_clk skew {corner}", skew <= skew_limit,

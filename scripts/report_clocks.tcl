@@ -47,8 +47,9 @@ proc pin_latency {pin clock} {
     return $found
 }
 
-# Write the latency of every register clock pin
-# Macros and clock gates are no registers of the tree.
+# Write the latency of every register and macro clock pin
+# Clock gates are no sinks of the tree. The macro pins, behind their own
+# gates, are sinks like the registers.
 set out [open $::env(CLOCK_REPORT).part w]
 puts $out "# BMRX clock report, written by scripts/report_clocks.tcl"
 puts $out "kind\tcorner\tclock\tpin\tearly_ps\tlate_ps\tsetup_ps\thold_ps"
@@ -56,13 +57,14 @@ set count 0
 foreach clock {core_clk lane0_clk lane1_clk lane2_clk} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set master [get_property [$pin instance] ref_name]
-        if {$master eq $::env(MACRO_NAME) || [string match ICG* $master]} continue
+        if {[string match ICG* $master]} continue
+        set kind [expr {$master eq $::env(MACRO_NAME) ? "macro" : "latency"}]
         set latency [pin_latency $pin $clock]
         if {![dict exists $latency min] || ![dict exists $latency max]} {
-            puts $out "latency\t$corner\t$clock\t[get_full_name $pin]\tmissing\tmissing\t-\t-"
+            puts $out "$kind\t$corner\t$clock\t[get_full_name $pin]\tmissing\tmissing\t-\t-"
             continue
         }
-        puts $out [format "latency\t%s\t%s\t%s\t%.2f\t%.2f\t-\t-" $corner $clock [get_full_name $pin] [dict get $latency min] [dict get $latency max]]
+        puts $out [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t-\t-" $kind $corner $clock [get_full_name $pin] [dict get $latency min] [dict get $latency max]]
         incr count
     }
 }
@@ -80,4 +82,4 @@ foreach lane {0 1 2} {
 }
 close $out
 file rename -force $::env(CLOCK_REPORT).part $::env(CLOCK_REPORT)
-puts "report_clocks: wrote $count register latencies to $::env(CLOCK_REPORT)"
+puts "report_clocks: wrote $count register and macro latencies to $::env(CLOCK_REPORT)"
