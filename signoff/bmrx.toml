@@ -13,14 +13,15 @@ sdc = ["constraints/bmrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/bmrx_shift.sdc"]
 
-# The layout to judge, final or eco (-D layout=eco)
+# The layout to judge, final or eco (-D layout=eco), and its build folder
 [vars]
 layout = "final"
+results = "build/bmrx"
 
 [files]
-synth = "build/bmrx/synth.v"
-def = "build/bmrx/$layout.def"
-gds = "build/bmrx/$layout.gds"
+synth = "$results/synth.v"
+def = "$results/$layout.def"
+gds = "$results/$layout.gds"
 
 # Scan flops and chains are put in by the layout flow
 [[inserted]]

@@ -76,10 +76,12 @@ clock_tree_synthesis \
     -max_skew $::env(CLOCK_MAX_SKEW)
 
 # Hang each SRAM's gate on the register tree
-# The gate takes the branch net above the nearest ungated leaf, where the
-# other clock gates take their clock, and stands below the macro band, which
-# has no rows. A buffer of its own after the gate drives the long way to the
-# macro pin, which the gate alone could not within the macro's transition limit.
+# The gate takes its clock one level above the branch of the nearest ungated
+# leaf and stands below the macro band, which has no rows. A buffer of its own
+# after the gate drives the long way up the macro to its pin, which the gate
+# alone could not within the macro's transition limit. On the branch itself,
+# gate, buffer and that wire put the macro pins up to 400 ps late at SS, over
+# the 380 ps insertion limit, and 88 ps of skew from the earliest register.
 proc ungated_leaf {net} {
     while {1} {
         set driver ""
@@ -104,7 +106,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
+set sram_gate [[ord::get_db] findMaster $::env(CLOCK_SRAM_GATE)]
+set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+set gate_sources {}
 foreach inst $srams gate $sram_gates {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -120,10 +125,18 @@ foreach inst $srams gate $sram_gates {
         }
     }
     set branch [[$best findITerm A] getNet]
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} { set branch_driver [$iterm getInst] }
+    }
+    if {![regexp {^clock_(root|trunk)} [$branch_driver getName]]} {
+        set branch [[$branch_driver findITerm A] getNet]
+        dict set gate_sources [$branch getName] $branch
+    }
     set gated [$pin getNet]
     set below [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
     [$gate findITerm CLK] connect $branch
-    $gate setLocation [expr {$x - [ord::microns_to_dbu $::env(CLOCK_SRAM_GATE_OFFSET)]}] $below
+    $gate swapMaster $sram_gate
+    $gate setLocation $x $below
     $gate setPlacementStatus PLACED
     set name clock_[string map {. _} [lindex [split [$inst getName] .] 0]]
     set buffer [odb::dbInst_create $block $sram_buffer $name]
@@ -136,6 +149,21 @@ foreach inst $srams gate $sram_gates {
     $buffer setLocation $x $below
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s clk by %s after %s on %s, leaf %.1f um away" [$inst getName] $name [$gate getName] [$branch getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Size up the drivers of the gates' nets
+# The tree builder sized them for one or two buffers below. The gates and
+# their wires would slow them, and with them the registers of that branch.
+set clock_drive [$clock_buffer getWidth]
+dict for {name net} $gate_sources {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getWidth] < $clock_drive} {
+            puts "clock: [$driver getName] from [[$driver getMaster] getName] to $::env(CLOCK_BUFFER) for the gates on $name"
+            $driver swapMaster $clock_buffer
+        }
+    }
 }
 
 # Clock the cfg_ready flop from a branch of its own
@@ -202,6 +230,23 @@ dict for {leaf_name registers} $input_groups {
     }
 }
 puts "clock: [dict size $input_groups] leaves of configuration input registers, $input_buffers buffers on their branches"
+detailed_placement
+
+# Keep each SRAM's leaf buffer beside its gate
+# Rows below the snapshot macros are short, and legalizing can put the gate
+# and its buffer far apart, which leaves the gate alone to drive the wire
+# between them. The buffer then moves next to the gate as placed.
+foreach inst $srams gate $sram_gates {
+    set name clock_[string map {. _} [lindex [split [$inst getName] .] 0]]
+    set buffer [$block findInst $name]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set apart [ord::dbu_to_microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
+    if {$apart > $::env(CLOCK_SRAM_GATE_APART)} {
+        $buffer setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+        puts [format "clock: %s moved beside %s, %.1f um apart when legalized" $name [$gate getName] $apart]
+    }
+}
 detailed_placement
 
 # Read the constraints again on the built tree

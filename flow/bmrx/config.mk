@@ -94,8 +94,14 @@ export CLOCK_MAX_SKEW = 40
 # Configuration input registers hang on buffers of their own, this many to one.
 export CLOCK_PORT_GROUP = 12
 export CLOCK_PORT_BUFFER = BUFx6f_ASAP7_75t_L
-# Each SRAM's clock gate stands this far west of its leaf buffer, in um.
-export CLOCK_SRAM_GATE_OFFSET = 2
+# The SRAM clock gates and leaf buffers are SLVT and stay so through the
+# threshold steps, since each macro pin sits a gate deeper than a register.
+export CLOCK_SRAM_GATE = ICGx1_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER = BUFx12_ASAP7_75t_SL
+export THRESHOLD_KEEP = u_snap*.u_clock_gate.u_icg u_hist*.u_clock_gate.u_icg clock_u_snap* clock_u_hist*
+# An SRAM's leaf buffer moves beside its gate when legalizing puts them
+# further apart than this, in um.
+export CLOCK_SRAM_GATE_APART = 3
 
 # Timing repair after the tree, in ps
 export SETUP_SLACK_MARGIN = 5

@@ -32,6 +32,15 @@ proc cell_slack {inst} {
     return $worst
 }
 
+# Cells that keep their threshold, by instance name
+proc threshold_kept {inst} {
+    if {![info exists ::env(THRESHOLD_KEEP)]} { return 0 }
+    foreach pattern $::env(THRESHOLD_KEEP) {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Swap SLVT cells with slack back to LVT, down to the aim
 # Batches are small and the slacks are read again between them, because
 # cells on one path share its slack.
@@ -45,7 +54,7 @@ proc restore_lvt {} {
         set ranked {}
         foreach inst [$::block getInsts] {
             set name [[$inst getMaster] getName]
-            if {![string match *_SL $name]} continue
+            if {![string match *_SL $name] || [threshold_kept $inst]} continue
             set slack [cell_slack $inst]
             if {$slack < $::env(SLVT_SLACK_MARGIN)} continue
             set twin [$database findMaster [string range $name 0 end-2]L]
