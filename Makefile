@@ -178,3 +178,6 @@ skid-proof: formal/skid_entry.sby formal/skid_entry_check.sv formal/clock_gate_c
 
 # Lane report and hand-off views
 include flow/bmrx/handoff.mk
+
+# Power tables before and after a change
+include flow/bmrx/power.mk
