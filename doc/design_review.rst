@@ -328,3 +328,59 @@ run records.
        The clock tree and the supply wiring on M8 and M9 are frozen.
      - sign-off frozen (clock tree, layers M8, V8 and M9) and the goal on
        rerouted nets
+
+Release 2.0
+-----------
+
+Release 2.0 gates each SRAM's clock and is rebuilt from RTL with release
+1.2's function. Findings P1 to P3 came from a reading of its plan before the
+work, and each names what the design does about it and the test or run that
+covers it. The runs are in the run record "Power recovery".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate beside the macro clock pins has no row to stand in, since the
+       pins are at the north end of each macro and the band and its channels
+       hold no rows. The gate alone would drive 25 fF of pin and the wire to
+       it with about 380 ps of transition, against the macro's 227 ps limit.
+       The clock stage also took every macro clock pin off the tree and hung
+       it on a leaf buffer of its own on an ungated branch, which would
+       bypass a gate in the RTL.
+     - high
+     - One gate per macro stands below the band on the branch above the
+       nearest ungated leaf, followed by the macro's own leaf buffer. The
+       clock stage takes the gate off the tree, not the macro pin, and stops
+       with an error if a macro pin is not behind a clock gate.
+     - sign-off clocks and electrical, the project's clock check over the
+       registers and the 12 gated macro pins, and the goal on
+       ``macro_power_mw``
+   * - P2
+     - An enable one stage early opens the gate one edge too soon. A
+       prefetch issued in cycle N sets ``sram_enable`` at edge N+1 and the
+       macro reads at N+2, but the gate latches its enable while the clock is
+       low, so the early enable passes edge N+1 and not N+2. The read is lost,
+       and so is a store or the last of several accesses in a row.
+     - high
+     - The gate's enable is the flop that drives ``ce_in``.
+     - the bench cases that reload a stored or written entry
+       (``back_to_back``, ``config_race``, ``stats``, ``record_decay`` and
+       ``store_cancel``), and the two planted faults of the sign-off
+       configuration, a gate held closed in store writes and one held
+       closed in prefetch reads, each of which fails the bench
+   * - P3
+     - Registers that load the macro address and write data only at an
+       access would add a 768-bit stage, about 280 um2 against about 228 um2
+       of room, and a register loaded at the issue would capture the previous
+       packet's eighth configuration word. On the workload all data and
+       address pins of the macros together draw about 0.008 mW.
+     - high
+     - No hold stage on the macro inputs.
+     - the power by component and by unit in the power record

@@ -802,8 +802,9 @@ domain. No chain crosses a domain or ends on a synchronizer stage. They are
 stitched by location after the first global placement. ``scan_en`` drives
 every scan enable and the test enable of every ``clock_gate``. Clock gates
 cover the slices and the hub between bursts, the histogram bins outside the
-preamble, the staging and store registers, and each SRAM's clock outside its
-accesses. In shift mode ``scan_en`` opens every gate, so the SRAMs see every
+preamble, the staging and store registers, the burst map queue, the
+snapshot write buffer and the entry valid bits of the burst controller, and
+each SRAM's clock outside its accesses. In shift mode ``scan_en`` opens every gate, so the SRAMs see every
 shift edge as they did before their clocks were gated.
 
 Unit boundaries

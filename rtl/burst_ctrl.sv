@@ -225,12 +225,20 @@ module burst_ctrl #(
     end
 
     logic [255:0] write_buffer;
+    logic         buffer_clk;
+
+    // Gate the write buffer
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (take_body && packet_opcode == OPCODE_WRITE_ONU),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
 
     // Collect the snapshot words
     for (genvar w = 0; w < 8; w++) begin : g_buffer
-        always_ff @(posedge clk) begin
-            if (take_body && packet_opcode == OPCODE_WRITE_ONU
-                && body_count == 4'(w + 1)) begin
+        always_ff @(posedge buffer_clk) begin
+            if (body_count == 4'(w + 1)) begin
                 write_buffer[32*w+:32] <= word_data;
             end
         end
@@ -330,10 +338,18 @@ module burst_ctrl #(
     assign waiting = queue_count + 5'(next_valid);
     assign queue_push = run_burst && packet_argument >= MIN_BURST && waiting < 5'd16;
 
-    always_ff @(posedge clk) begin
-        if (queue_push) begin
-            queue_entry[queue_write] <= {packet_onu, word_data, packet_argument};
-        end
+    logic queue_clk;
+
+    // Gate the queue entries
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_push),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+        queue_entry[queue_write] <= {packet_onu, word_data, packet_argument};
     end
 
     always_ff @(posedge clk) begin
@@ -660,9 +676,19 @@ module burst_ctrl #(
     assign record_store = write_store;
 
     logic [255:0] onu_valid;
+    logic         valid_clk;
+
+    // Gate the entry valid bits
+    // The gate opens in reset too, since the bits clear synchronously.
+    clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (!reset_n || write_store || event_valid),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
 
     // Track which ONUs hold an entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clk) begin
         if (!reset_n) begin
             onu_valid <= '0;
         end else begin

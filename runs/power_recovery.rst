@@ -69,3 +69,95 @@ every edge at a few microwatts each. So the rest falls by about 0.3 mW.
 The bound on the rest leaves little room. A rebuild from RTL places and
 repairs the whole block anew, so the rest can move by a few tenths of a
 milliwatt either way, and the 0.3 mW saved by the leaf buffers is the margin.
+
+Attempts
+--------
+
+Each attempt below was built with ``make gds``, extracted by the sign-off
+(``--only parasitics``), repaired by ``make eco`` and measured by
+``make check-clocks LAYOUT=eco``, which counts the 12 macro clock pins among
+the ``core_clk`` sinks. The first also had a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Macro pins at SS, late
+     - Insertion at SS
+     - Skew at SS
+     - Cause and next step
+   * - 1. gate on the branch above the nearest ungated leaf, as planned
+     - 366.7 to 400.2 ps
+     - 400.2 ps, over 380
+     - 88.1 ps, over 60
+     - The gate (34 ps), its leaf buffer (39 ps) and the wire up the macro
+       to its pin (16 ps) come on top of the branch, a stage deeper in time
+       than a register's leaf. The four snapshot gates also loaded one
+       branch driver with long wires, so their clock came with 61 ps of
+       slew. The gate takes its clock one level higher next, and the
+       weaker drivers of those nets are sized up to the clock buffer.
+   * - 2. gate one level above that branch
+     - 339.1 to 370.4 ps
+     - 370.4 ps
+     - 61.2 ps, over 60
+     - All pins but ``u_snap1`` lay within 11 ps of the latest register.
+       Legalizing put that gate 20 um from its leaf buffer in the short
+       rows below the snapshot macros, so the gate alone drove the wire
+       between them (49 ps). The buffer moves beside its gate next.
+   * - 3. gate and leaf buffer placed at one point
+     - 345.3 to 371.8 ps
+     - 371.8 ps
+     - 63.0 ps, over 60
+     - Gate and buffer now stood together, but ``u_snap0``'s pair was
+       legalized 21 um west of its pin, since the short rows below the
+       snapshot macros were taken by ``u_snap1``'s pair. Its buffer drove the
+       longer wire. The rest drew 47.014 mW, over its bound (power check
+       alone on this layout). The gates and leaf buffers of the macros
+       become SLVT next, and stay so through the threshold steps.
+   * - 4. SLVT gates and leaf buffers
+     - 284.1 to 341.7 ps
+     - 342.1 ps
+     - 33.6 ps
+     - The clock check passed. The rest drew 47.12 mW (power check alone),
+       over its bound, see below.
+
+The rest after the rebuild
+--------------------------
+
+The gated macro clocks took 0.35 mW off the rest, as derived above: the 12
+leaf buffers drew 0.355 mW in release 1.2 and 0.0003 mW in attempt 3. Yet
+the rest of attempts 1, 3 and 4 came to 46.95, 47.01 and 47.12 mW, against
+46.95 mW in release 1.2. The rebuild from RTL gave the unnamed logic about
+0.27 mW more than release 1.2's ECO had (16.24 against 15.97 mW in attempt
+3), and its clock tree came out with more large buffers (162 ``BUFx16f``
+against 80) and 0.16 mW more. Neither is a change of the design, and both
+move from one placement to the next.
+
+The power check's instance table showed where the rest could fall. Three
+register banks of the burst controller load only on configuration packets
+and burst map entries, yet took a clock edge in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Loaded when
+     - Power in attempt 3 (mW)
+   * - ``queue_entry``, the burst map queue
+     - 896
+     - an entry is pushed
+     - 1.498
+   * - ``write_buffer``, the snapshot words of a write
+     - 256
+     - a body word of a write packet is taken
+     - 0.428
+   * - ``onu_valid``, the entry valid bits
+     - 256
+     - in reset, at a store write and at a configuration event
+     - 0.428
+
+Attempt 5 gives each bank a ``clock_gate`` enabled by the condition that
+loads it, with ``scan_en`` as test enable, like the store and staging
+registers. The valid bits clear synchronously, so their gate is also open
+while the core reset is applied.
