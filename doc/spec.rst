@@ -785,9 +785,11 @@ macro is accessed in 0.075% of the cycles. With its clock gated by the flop
 that drives ``ce_in``, a macro's clock pin energy falls to about 0.003 mW, so
 the macros draw about 37.6 mW, and 38.0 mW leaves 0.4 mW for edges beyond the
 accesses. The rest is bound at release 1.2's 46.98 mW, rounded up. The gated
-leaf buffers of the macro clocks save about 0.3 mW of it, which is the margin
-for a block that is placed and repaired anew. The bound on the total is the
-sum of the two. The saving rests on the macro's Liberty view, so for a real
+leaf buffers of the macro clocks save about 0.3 mW of it. A block that is
+placed and repaired anew moves by as much, so three register banks of the
+burst controller that load rarely (the burst map queue, the snapshot write
+buffer and the entry valid bits) are gated too, which saves about 2 mW more.
+The bound on the total is the sum of the two. The saving rests on the macro's Liberty view, so for a real
 memory it is an estimate. The run record "Power recovery" gives the figures
 behind each step and the energy of one access, with which you can scale the
 macro power to another access rate.

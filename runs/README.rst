@@ -163,3 +163,32 @@ paths and the causes.
      - 0
      - 14,342, 14,562
      - ``clean_signoff.rst``, ``release.rst``
+   * - release 2.0, attempt 1: macro gates on the branch above the nearest
+       ungated leaf
+     - GDS, timing ECO, whole sign-off
+     - +6.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 14,460
+     - ``power_recovery.rst``
+   * - release 2.0, attempts 2 to 4: gates a level higher, gate and buffer
+       together, SLVT gates and buffers
+     - GDS, timing ECO, clock check, power check alone
+     - not timed by the sign-off
+     - not timed by the sign-off
+     - not timed by the sign-off
+     - 0
+     - not run
+     - not recorded
+     - ``power_recovery.rst``
+   * - release 2.0, attempt 5: three burst controller banks gated
+     - GDS, timing ECO, whole sign-off with ``--record``
+     - +5.7
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0
+     - 14,518
+     - ``power_recovery.rst``

@@ -120,6 +120,12 @@ the ``core_clk`` sinks. The first also had a whole sign-off run.
      - 33.6 ps
      - The clock check passed. The rest drew 47.12 mW (power check alone),
        over its bound, see below.
+   * - 5. three burst controller banks gated
+     - 265.4 to 343.1 ps
+     - 343.1 ps
+     - 39.5 ps
+     - The clock check passed, and the whole sign-off with ``--record``
+       gave SIGNOFF PASS. The rest drew 43.04 mW and the macros 37.58 mW.
 
 The rest after the rebuild
 --------------------------
