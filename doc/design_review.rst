@@ -355,10 +355,12 @@ covers it. The runs are in the run record "Power recovery".
        it on a leaf buffer of its own on an ungated branch, which would
        bypass a gate in the RTL.
      - high
-     - One gate per macro stands below the band on the branch above the
-       nearest ungated leaf, followed by the macro's own leaf buffer. The
-       clock stage takes the gate off the tree, not the macro pin, and stops
-       with an error if a macro pin is not behind a clock gate.
+     - One gate per macro stands below the band, followed by the macro's
+       own leaf buffer. The clock stage takes the gate off the tree, not the
+       macro pin, and stops with an error if a macro pin is not behind a
+       clock gate. On the branch above the nearest ungated leaf, as planned,
+       the macro pins reached 400.2 ps of insertion at SS, so the gate takes
+       its clock one level higher, and gate and buffer are SLVT.
      - sign-off clocks and electrical, the project's clock check over the
        registers and the 12 gated macro pins, and the goal on
        ``macro_power_mw``

@@ -605,13 +605,15 @@ for one clock-gate level, 300 ps against the 380 ps limit, with skew at most
 60 ps.
 
 Each SRAM's clock passes its own ``clock_gate`` (``u_snapN.u_clock_gate`` and
-``u_histN.u_clock_gate``). The gate takes the branch net above the nearest
-ungated leaf, where the other clock gates take their clock, and stands below
-the macro band, since the band and its channels hold no rows. A leaf buffer
-of its own after the gate drives the way to the macro pin at the north end of
-the macro, which the gate alone could not do within the macro's 227 ps
-transition limit. So a macro clock pin sits at the depth of the gated
-registers, and the insertion and skew limits count it among the core sinks.
+``u_histN.u_clock_gate``). The gate takes its clock from the net one level
+above the branch of the nearest ungated leaf, and stands below the macro
+band, since the band and its channels hold no rows. A leaf buffer of its own
+after the gate drives the way to the macro pin at the north end of the macro,
+which the gate alone could not do within the macro's 227 ps transition
+limit. Gate and buffer are SLVT. The gate, the buffer and that wire take
+about one tree level more than a register's leaf, so the macro pins arrive
+within the registers' spread, and the insertion and skew limits count them
+among the core sinks.
 The gate's enable is the flop that drives ``ce_in`` of all 12 macros. The gate
 latches its enable while the clock is low, so the macro sees an edge exactly
 in the cycles in which ``ce_in`` is high. An enable one stage earlier would

@@ -192,3 +192,13 @@ paths and the causes.
      - 0
      - 14,518
      - ``power_recovery.rst``
+   * - release 2.0 from a clean checkout of commit 7f98aac (attempt 5, the
+       same layout, byte for byte)
+     - ``make signoff``, and the release run
+     - +5.7
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0
+     - 14,518
+     - ``release_2_0.rst``, ``power_recovery.rst``

@@ -167,3 +167,56 @@ Attempt 5 gives each bank a ``clock_gate`` enabled by the condition that
 loads it, with ``scan_en`` as test enable, like the store and staging
 registers. The valid bits clear synchronously, so their gate is also open
 while the core reset is applied.
+
+Result
+------
+
+The clean ``make signoff`` of commit 7f98aac built attempt 5 again, byte for
+byte (ECO DEF SHA-256 ``d70407368f9e``), and its whole sign-off gave SIGNOFF
+PASS with the three power goals met (run record "Release 2.0").
+``make power-report`` compared its sign-off folder with release 1.2's, from
+the clean run of commit 21a8c56, and wrote the generated tables in
+``runs/power_tables.rst``: power by component and by unit before and after,
+the toggles, rising clock edges and accesses of each macro, the power of each
+macro and the energy of one access. You build that comparison again by
+running ``make signoff`` at commit 21a8c56, and linking its
+``build/record_decay/signoff`` as ``build/power_before`` beside a release
+2.0 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+   * - Workload power ``power_mw``
+     - 129.15
+     - 80.62
+   * - Macros ``macro_power_mw``
+     - 82.20
+     - 37.58
+   * - The rest
+     - 46.95
+     - 43.04
+   * - Clock tree, the macro gates and leaf buffers apart
+     - 7.49
+     - 6.09
+   * - Burst controller, its logic included
+     - 3.25
+     - 0.89
+   * - Macro gates and leaf buffers
+     - 0.35
+     - 0.02
+
+On the workload each macro was accessed 3 times, twice for a read and once
+for a write, and its clock pin received 3 rising edges where release 1.2's
+received 3,980. Each macro now draws 3.13 mW, of which 3 mW is the limits'
+addition and 0.129 mW leakage. The energy of one access is 2.85 pJ in the
+macro's view, 2.69 pJ of it at the clock pin, so a chip team can take the
+power of one macro as 3.129 mW plus 2.85 pJ for each access.
+
+With the gates the macro clock pins arrive from 265.4 to 343.1 ps at SS and
+from 170.4 to 222.2 ps at FF, within the spread of the registers. Over the
+12,404 registers and 12 macro pins, ``core_clk`` insertion is 343.1 ps (SS)
+and 222.2 ps (FF) and skew 39.5 ps (SS) and 36.7 ps (FF), all at ``u_snap0``
+(``make checks`` of the clean run).
