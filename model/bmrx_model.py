@@ -189,6 +189,16 @@ def lane_timings(with_resets):
                 yield LaneTiming(pointer_delays, shift, reset_delays)
 
 
+# Timings pinned to one run's settings
+# The write side of every lane leaves an 8-cycle core reset 2 words after the pulse's 8 cycles, so its first
+# sample after the ignore period is word 26 after the reset's due word. The pointer and core side delays stay free.
+PINNED_LANE_RELEASE = 2
+PINNED_TIMINGS = tuple(LaneTiming(pointer_delays, 0, (lane_on, PINNED_LANE_RELEASE, core_on, core_off))
+                       for pointer_delays in itertools.product(POINTER_DELAYS, repeat=3)
+                       if max(pointer_delays) - min(pointer_delays) <= 1
+                       for lane_on, core_on, core_off in ((1, 3, 3), (3, 4, 4), (1, 4, 4), (3, 3, 3)))
+
+
 class LaneSchedule:
     """What the core reads in one timing: (core cycle, lane word, first) per read, and the
     core cycle from which each reset stops the reads."""
@@ -208,7 +218,7 @@ def in_any(intervals, cycle):
     return any(begin <= cycle < end for begin, end in intervals)
 
 
-def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS):
+def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore_cycles=(LANE_IGNORE,) * 3):
     count = len(valids)
     cycles = count + 2 * LANE_FIFO_DEPTH + max(timing.pointer_delays)
 
@@ -261,7 +271,7 @@ def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS):
             previous_valid = valid
             if ignoring:
                 ignore_count += 1
-                if ignore_count == LANE_IGNORE:
+                if ignore_count == ignore_cycles[lane]:
                     ignoring = False
         epochs.append(lists)
         epoch_starts.append(starts)
@@ -353,7 +363,7 @@ def check_schedule(schedule, reference, resets):
     return None
 
 
-def check_valid_rule(valids, resets, schedule):
+def check_valid_rule(valids, resets, schedule, after_resets=True):
     for cycle, word, first in schedule.reads:
         if not first:
             continue
@@ -361,13 +371,14 @@ def check_valid_rule(valids, resets, schedule):
         if word >= VALID_LOW_AFTER_RESET and any(any(valid) for valid in low):
             raise ValueError(f"lane word {word}: valid rises after less than {VALID_LOW_AFTER_RESET} low words")
         ends = [due + length + RESET_SHIFT_MAX for due, _, length in resets if due < word]
-        if ends and word < max(ends) + VALID_LOW_AFTER_RESET:
+        if after_resets and ends and word < max(ends) + VALID_LOW_AFTER_RESET:
             raise ValueError(f"lane word {word}: valid rises too soon after a reset")
 
 
-def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS):
+def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS, timings=None):
+    """Align at every timing corner, or at the timings that a case pins to its run's settings."""
     schedules = {}
-    for timing in lane_timings(bool(resets)):
+    for timing in timings or lane_timings(bool(resets)):
         schedule = simulate_lanes(valids, resets, timing, core_reset_lanes)
         schedules.setdefault(schedule.key(), schedule)
     schedules = list(schedules.values())
@@ -376,7 +387,8 @@ def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS):
         problem = check_schedule(schedule, reference, resets)
         if problem:
             raise ValueError(problem)
-    check_valid_rule(valids, resets, reference)
+    # A case with pinned timings may raise valid sooner after a reset than the deserializer's rule
+    check_valid_rule(valids, resets, reference, timings is None)
     return reference, schedules
 
 
@@ -423,6 +435,9 @@ class BlockModel:
     # Lanes whose write side the core reset clears
     # A fault check of the generator leaves one out.
     core_reset_lanes = LANE_NUMBERS
+
+    # Timings that a case pins to its run's settings, or every corner
+    lane_timings = None
 
     def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half"):
         if not 3 <= kernel_span <= 6:
@@ -818,7 +833,7 @@ class BlockModel:
                   for event in events if (event >> 33) & 0x7 == EVENT_RESET]
         others = []
         if schedule is None:
-            schedule, schedules = lane_align(valids, resets, self.core_reset_lanes)
+            schedule, schedules = lane_align(valids, resets, self.core_reset_lanes, self.lane_timings)
             others = [other for other in schedules if other is not schedule]
         self.read = [word in schedule.words for word in range(len(lane_words))]
         reads = schedule.reads
@@ -953,11 +968,13 @@ def read_hex(path):
 
 def main(arguments):
     rule = "half"
+    pinned = "--pinned" in arguments
+    arguments = [argument for argument in arguments if argument != "--pinned"]
     if len(arguments) == 3 and arguments[0] == "--rule":
         rule = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 1 or rule not in RECORD_RULES:
-        print(f"usage: bmrx_model.py [--rule {'|'.join(RECORD_RULES)}] tests/cases/NAME", file=sys.stderr)
+        print(f"usage: bmrx_model.py [--rule {'|'.join(RECORD_RULES)}] [--pinned] tests/cases/NAME", file=sys.stderr)
         return 2
 
     # Run the case and print what the burst controller did
@@ -965,6 +982,8 @@ def main(arguments):
     events = read_hex(arguments[0] + ".events.hex")[:-1]
     expected = read_hex(arguments[0] + ".expect.hex")
     model = BlockModel(record_rule=rule)
+    if pinned:
+        model.lane_timings = PINNED_TIMINGS
     result = model.run(lane_words, events, [(0, False)] * len(lane_words))
     for lane_word, kind, details in model.trace:
         print(f"{lane_word:6d} {kind:10s} {details}")

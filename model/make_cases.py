@@ -9,9 +9,9 @@ import sys
 # Keep the source folder free of bytecode
 sys.dont_write_bytecode = True
 
-from bmrx_model import (BURST, CLEAR_ONU, EVENT_RESET, KIND_BARRIER, KIND_CUT, KIND_WORD, LANE_NUMBERS, NOP,
-                        PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM, SET_TIME,
-                        STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel,
+from bmrx_model import (BURST, CLEAR_ONU, EVENT_RESET, KIND_BARRIER, KIND_CUT, KIND_WORD, LANE_IGNORE, LANE_NUMBERS,
+                        NOP, PINNED_TIMINGS, PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM,
+                        SET_TIME, STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel,
                         Snapshot, decay_count, lane_timings, pack_snapshot, sat, signed, simulate_lanes,
                         symbol_error_rate, update_record)
 from channel import Channel, Receiver
@@ -78,6 +78,7 @@ class Case:
         self.onu_writes = []
         self.time_reset = False
         self.forced_codes = {}
+        self.lane_timings = None
 
     @property
     def word(self):
@@ -824,6 +825,50 @@ def case_core_reset_ignore(rises=IGNORE_RISES):
     return case
 
 
+# Rises after a core reset on the first and second samples after the ignore period, at the pinned timings
+# With +reset_cycle 0 and a +reset_shift of 0.9, at lane phases that give every lane the same word count, each
+# lane's first sample after the ignore period is word 26 after the reset's due word.
+PERIOD_RISES = ((26, False), (27, True))
+
+
+def case_ignore_period(rises=PERIOD_RISES):
+    case = Case("ignore_period", 120, "valid rising on all lanes on the first and on the second sample after the "
+                                      "ignore period of a core reset, at the timing of one run's settings")
+    case.lane_timings = PINNED_TIMINGS
+    case.start(830000)
+    case.idle(64)
+    case.burst(3, 100)
+    case.idle(20)
+
+    # Raise valid on a lane's first or second sample after the ignore period
+    # A lane writes the rise on its second sample and not on its first. The core reads a written rise, so the
+    # word time then runs 4 words ahead, and the entry's start takes that in. A lane that ignored one cycle
+    # less or more would write the other way, and the burst would start on other words or be missed.
+    for rise, written in rises:
+        case.low(16)
+        due = case.word
+        case.reset(due, RESET_CORE_ONLY, 8)
+        case.burst_entry(due + CORE_RESET_PACKET_DELAY, 3, 100, 20 + (IGNORED_WORDS if written else 0))
+        case.low(due + rise - case.word)
+        if written:
+            case.idle(IGNORED_WORDS)
+        else:
+            case.lane_words(IGNORED_WORDS, (1, 1, 1))
+        case.low(32)
+        if written:
+            case.next_time = case.time
+        case.idle(20)
+        case.burst(3, 100, entry=False)
+        case.idle(20)
+        case.low(48)
+        case.next_time = case.time
+        case.idle(20)
+        case.burst(7, 100)
+        case.idle(20)
+    case.idle(12)
+    return case
+
+
 # Record corners as old count and live count, each with the count that the stream must tell from release 1.2's
 RECORD_ONU = 50
 OTHER_ONU = 7
@@ -969,12 +1014,61 @@ def case_aligned_start():
     return case
 
 
+# ONUs of the swap cases
+SWAP_STORED_ONU = 7
+SWAP_STARTING_ONU = 12
+SWAP_NEXT_ONU = 20
+SWAP_OFFSETS = 9
+
+
+def swap_case(name, seed, summary, configure):
+    case = Case(name, seed, summary)
+    case.start(900000)
+    case.idle(64)
+    case.burst(SWAP_STORED_ONU, 100)
+
+    # Clear or write the popped entry's ONU around a swap that stores another ONU
+    # The store writes its record two cycles after the swap. A record that went through the staging register
+    # would take the zeros of a clear or write landing in the cycle after the swap. The event comes at nine
+    # offsets so that some meet each of the first cycles after the swap at any lane phase, and each stored
+    # ONU's next burst loads its record from memory.
+    for offset in range(SWAP_OFFSETS):
+        start_word, _ = case.burst(SWAP_STARTING_ONU, 60)
+        configure(case, start_word, offset)
+        case.burst(SWAP_NEXT_ONU, 60, lead=60 + 48)
+        case.burst(SWAP_STORED_ONU, 100)
+    case.idle(32)
+    return case
+
+
+def case_swap_clear():
+    def configure(case, start_word, offset):
+        case.clear_onu(start_word + offset, SWAP_NEXT_ONU)
+
+    return swap_case("swap_clear", 118, "a clear of the popped entry's ONU in the cycles after a swap that stores",
+                     configure)
+
+
+# Written snapshot of the popped entry's ONU, near its channel's levels
+SWAP_SNAPSHOT = snapshot_words([0, 0x4000, 0, 0, 0], [0, 0, 0, 0], (8, 56, 104, 152), 80, (-48, 0, 48))
+
+
+def case_swap_write():
+    # The last word of a write goes in 8 cycles after its header, so the writes come 8 lane words earlier
+    def configure(case, start_word, offset):
+        case.write_onu(start_word + offset - 8, SWAP_NEXT_ONU, SWAP_SNAPSHOT)
+
+    return swap_case("swap_write", 119, "a write of the popped entry's ONU in the cycles after a swap that stores",
+                     configure)
+
+
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges,
          case_core_reset_ignore)
 
 # Cases that only a rule other than release 1.1's gives
-RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start)}
+RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start,
+                                  case_swap_clear, case_swap_write, case_ignore_period)}
 
 # Cases whose record rule the generator checks
 RECORD_CASES = (case_record_decay,)
@@ -1060,6 +1154,7 @@ def build(case_function, model_options=None):
     case = case_function()
     case.finish()
     model = BlockModel(**(model_options or {}))
+    model.lane_timings = case.lane_timings
     expected = model.run(case.lane_values, case.event_values, case.notes)
     return case, model, expected
 
@@ -1181,6 +1276,8 @@ class FaultVariant(BlockModel):
         super().__init__(*arguments, **options)
         self.output = 0
         self.stored_at = {}
+        self.swap_events = 0
+        self.swap_zeroing = False
 
     # Slicer faults, each in one output of the word
     def slicer(self, y, burst):
@@ -1214,6 +1311,8 @@ class FaultVariant(BlockModel):
         _, _, (_, _, _, _, old_onu, reason) = self.trace[-1]
         if reason == "stored":
             self.stored_at[old_onu] = lane_word
+            if self.swap_zeroing:
+                self.zero_record(old_onu)
 
     def execute(self, packet, lane_word):
         super().execute(packet, lane_word)
@@ -1221,6 +1320,22 @@ class FaultVariant(BlockModel):
         if self.fault == "store after clear" and packet[0] >> 24 == CLEAR_ONU:
             if lane_word - self.stored_at.get(onu, -100) < 8:
                 self.onu_valid[onu] = True
+
+        # Store record zeroed by the Nth clear or write of the popped entry's ONU
+        # That event lands in the cycle after the swap, so it zeroes the store of that swap, which comes just
+        # before it in lane words or, for a write due ahead of the start, just after it.
+        if (self.fault or "").startswith("staging ") and packet[0] >> 24 in (CLEAR_ONU, WRITE_ONU) \
+                and onu == SWAP_NEXT_ONU:
+            self.swap_events += 1
+            if self.swap_events == int(self.fault.split()[1]):
+                if lane_word - self.stored_at.get(SWAP_STORED_ONU, -100) < 16:
+                    self.zero_record(SWAP_STORED_ONU)
+                else:
+                    self.swap_zeroing = True
+
+    def zero_record(self, onu):
+        self.sram[onu]["record"] = [0] * len(self.sram[onu]["record"])
+        self.swap_zeroing = False
 
 
 # Faults that each case must show, with the logic that they stand for
@@ -1230,6 +1345,10 @@ CASE_FAULTS = {
                     ("threshold 1 alone", "an output 6 that errs against targets 0 and 1 on threshold 1 alone")),
     "store_cancel": (("store after clear", "a store that is written after the clear that meets it"),),
     "aligned_start": (("tail kept", "the previous word kept on the first word after alignment"),),
+    "swap_clear": tuple((f"staging {n}", f"a record of ONU {SWAP_STORED_ONU} zeroed by clear {n} of ONU "
+                         f"{SWAP_NEXT_ONU} before its store") for n in range(1, SWAP_OFFSETS + 1)),
+    "swap_write": tuple((f"staging {n}", f"a record of ONU {SWAP_STORED_ONU} zeroed by write {n} of ONU "
+                         f"{SWAP_NEXT_ONU} before its store") for n in range(1, SWAP_OFFSETS + 1)),
 }
 
 
@@ -1299,6 +1418,46 @@ def check_core_reset_lanes(case_function):
             f"shows any one lane left uncleared, at all {len(timings)} timings")
 
 
+# Check of the ignore period's length on every lane
+
+def ignore_fault_run(job):
+    """The ignore periods that leave the reads of the case as they are at one pinned timing."""
+    timing, faults = job
+    case = case_ignore_period()
+    resets = [(due, value & 0xF, (value >> 8) & 0xFF) for due, _, value in case.events
+              if (value >> 33) & 7 == EVENT_RESET]
+    reference = simulate_lanes(case.valids, resets, timing)
+    unseen = []
+    for ignore_cycles in faults:
+        try:
+            faulty = simulate_lanes(case.valids, resets, timing, LANE_NUMBERS, ignore_cycles)
+        except ValueError:
+            # The model refuses what the core then does, such as reading words of two lanes together
+            continue
+        if faulty.key() == reference.key():
+            unseen.append(ignore_cycles)
+    return unseen
+
+
+def check_ignore_lanes(case_function):
+    """Each lane alone, and all lanes, ignoring one cycle less or more change the reads at every pinned timing."""
+    name = case_function.__name__[len("case_"):]
+    faults = []
+    for cycles in (LANE_IGNORE - 1, LANE_IGNORE + 1):
+        faults.append((cycles,) * 3)
+        for lane in LANE_NUMBERS:
+            faults.append(tuple(cycles if other == lane else LANE_IGNORE for other in LANE_NUMBERS))
+    jobs = [(timing, faults) for timing in PINNED_TIMINGS]
+    workers = len(os.sched_getaffinity(0))
+    with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
+        results = pool.map(ignore_fault_run, jobs)
+    for (timing, _), unseen in zip(jobs, results):
+        if unseen:
+            raise ValueError(f"{name}: at {timing}, ignore periods of {unseen[0]} cycles leave the reads as they are")
+    return (f"checked {name}: ignore periods of {LANE_IGNORE - 1} and {LANE_IGNORE + 1} cycles on each lane alone "
+            f"and on all lanes change the reads, at all {len(PINNED_TIMINGS)} pinned timings")
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("--rule", choices=RECORD_RULES, default="half",
@@ -1321,6 +1480,8 @@ def main(arguments=None):
             print(check_faults(case_function, options.rule, expected), flush=True)
         if case_function is case_core_reset_ignore:
             print(check_core_reset_lanes(case_function), flush=True)
+        if case_function is case_ignore_period:
+            print(check_ignore_lanes(case_function), flush=True)
         for name, text in file_texts(case, expected, header).items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)

@@ -90,3 +90,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/core_reset_lane.patch"
 fails = "bench"
+
+# A store record kept in the staging record, which a clear of the next entry's ONU after a swap zeroes
+[[fault]]
+patch = "tests/faults/store_in_staging.patch"
+fails = "bench"
+
+# Lanes that ignore valid one cycle less after a reset
+[[fault]]
+patch = "tests/faults/ignore_short.patch"
+fails = "bench"
+
+# Lanes that ignore valid one cycle more after a reset
+[[fault]]
+patch = "tests/faults/ignore_long.patch"
+fails = "bench"
