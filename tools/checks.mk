@@ -43,3 +43,37 @@ run_equivalence = \
 		-e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@WALL_SECONDS@|$(EQUIVALENCE_WALL_SECONDS)|' \
 		tools/equivalence_job.yaml > $(EQUIVALENCE_DIR)/job.yaml && \
 	cd $$(realpath $(EQUIVALENCE_DIR)) && (time $(EQUIVALENCE_TOOL) --config job.yaml) 2>&1 | tee equivalence.log; test $${PIPESTATUS[0]} -eq 0
+
+# Prove the level engine's region sums equal to release 2.0's
+# The reference is written at word level and the candidate is the RTL's two
+# modules synthesized whole. The checker runs in the real folder, as above.
+# Any exit but 0 fails, an undecided proof or a time-out too.
+LEVEL_PROOF_DIR ?= build/level_proof
+LEVEL_PROOF_WALL_SECONDS ?= 900
+level_proof_sources = formal/level_sums_candidate.sv rtl/clock_gate.sv
+run_level_proof = \
+	rm -rf $(1) && mkdir -p $(1)/inputs && \
+	$(SYNTHESIS_TOOL) ref --top level_sums_reference --findings $(1)/inputs/findings.txt \
+		-o $(1)/inputs/reference.v formal/level_sums_reference.sv > $(1)/reference.log 2>&1 && \
+	! grep -E '^(x|z|undriven|latch|stop) ' $(1)/inputs/findings.txt && \
+	$(SYNTHESIS_TOOL) --top level_sums_candidate $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+		-o $(1)/inputs/candidate.v $(level_proof_sources) $(2) > $(1)/candidate.log 2>&1 && \
+	sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))|' \
+		-e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@WALL_SECONDS@|$(LEVEL_PROOF_WALL_SECONDS)|' \
+		tools/level_proof_job.yaml > $(1)/job.yaml && \
+	cd $$(realpath $(1)) && taskset -c $(FLOW_CPUS) $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	status=$$?; tail -1 equivalence.log; exit $$status
+
+# Plant a boundary off by one in a copy of the RTL, and pass only if the proof finds it
+# Only the checker's exit 1 with its verdict of a difference passes. A
+# failing synthesis, a refusal or an undecided proof fails this test.
+LEVEL_FAULT ?= formal/level_boundary_off_by_one.patch
+level_fault_dir = $(LEVEL_PROOF_DIR)_test
+run_level_proof_test = \
+	rm -rf $(level_fault_dir) && mkdir -p $(level_fault_dir) && \
+	cp rtl/preamble_stats.sv $(level_fault_dir)/preamble_stats.sv && \
+	patch --quiet --no-backup-if-mismatch $(level_fault_dir)/preamble_stats.sv $(LEVEL_FAULT) && \
+	{ ( $(call run_level_proof,$(level_fault_dir)/proof,$(level_fault_dir)/preamble_stats.sv) ); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(level_fault_dir)/proof/equivalence.log; then \
+		echo "level-proof-test: the planted fault fails the proof, as it must"; \
+	else echo "level-proof-test: the proof missed the planted fault (exit $$status)"; exit 1; fi; }
