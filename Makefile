@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 # The layout that checks and pictures read: final, or eco after the timing ECO
 LAYOUT ?= final
 
-.PHONY: synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-run signoff-slack clean
+.PHONY: area-report area-tables synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-run signoff-slack clean
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/floorplan.odb
@@ -94,6 +94,28 @@ $(RESULTS_DIR)/$(LAYOUT)_clocks_%.tsv: $(LAYOUT_DEF) scripts/report_clocks.tcl $
 	CLOCK_CORNER=$* CLOCK_DEF=$(LAYOUT_DEF) CLOCK_REPORT=$@ taskset -c $(FLOW_CPUS) openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_clocks.tcl
 check-clocks: $(RESULTS_DIR)/$(LAYOUT)_clocks_slow.tsv $(RESULTS_DIR)/$(LAYOUT)_clocks_fast.tsv
 	python3 scripts/check_clocks.py $^
+
+# Placed cells by unit and kind, and repair buffers by cause
+AREA_LEFS = $(SC_LEF) $(MACRO_LEF)
+$(RESULTS_DIR)/$(LAYOUT)_area.tsv: $(LAYOUT_DEF) scripts/area_report.py
+	python3 scripts/area_report.py --def $(LAYOUT_DEF) --lef $(AREA_LEFS) > $@.partial && mv $@.partial $@
+$(RESULTS_DIR)/$(LAYOUT)_repair.tsv: $(LAYOUT_DEF) scripts/repair_buffers.py
+	python3 scripts/repair_buffers.py --def $(LAYOUT_DEF) --lef $(AREA_LEFS) > $@.partial && mv $@.partial $@
+area-report: $(RESULTS_DIR)/$(LAYOUT)_area.tsv $(RESULTS_DIR)/$(LAYOUT)_repair.tsv
+	cat $^
+
+# Tables against release 2.0's ECO layout, whose build folder is linked as build/area_before
+AREA_BEFORE ?= build/area_before
+$(AREA_BEFORE)/eco_area.tsv: $(AREA_BEFORE)/eco.def scripts/area_report.py
+	python3 scripts/area_report.py --def $< --lef $(AREA_LEFS) > $@.partial && mv $@.partial $@
+$(AREA_BEFORE)/eco_repair.tsv: $(AREA_BEFORE)/eco.def scripts/repair_buffers.py
+	python3 scripts/repair_buffers.py --def $< --lef $(AREA_LEFS) > $@.partial && mv $@.partial $@
+area-tables: $(AREA_BEFORE)/eco_area.tsv $(AREA_BEFORE)/eco_repair.tsv $(RESULTS_DIR)/eco_area.tsv $(RESULTS_DIR)/eco_repair.tsv scripts/area_tables.py
+	python3 scripts/area_tables.py --before-area $(AREA_BEFORE)/eco_area.tsv --before-repair $(AREA_BEFORE)/eco_repair.tsv \
+		--after-area $(RESULTS_DIR)/eco_area.tsv --after-repair $(RESULTS_DIR)/eco_repair.tsv \
+		--before-name "Release 2.0" --after-name "Release 2.1" \
+		--source "the ECO layouts of release 2.0 and of release 2.1, each from a clean make signoff of its commit" \
+		--output runs/area_tables.rst
 
 # Utilization and SLVT share
 check-cells: $(LAYOUT_DEF)
@@ -175,6 +197,20 @@ skid-proof: formal/skid_entry.sby formal/skid_entry_check.sv formal/clock_gate_c
 	@mkdir -p $(PROOF_DIR)
 	yosys -q -l $(PROOF_DIR)/skid_cone.log -p "read_slang -G KERNEL_SPAN=3 formal/clock_gate_cell.sv $(PROOF_RTL) --top burst_ctrl; proc; flatten; opt_clean; select -assert-count 1 w:skid_valid; select -assert-none w:skid_valid %ci* t:\$$dlatch %i"
 	cd formal && sby -f -d ../$(PROOF_DIR)/skid_entry skid_entry.sby > ../$(PROOF_DIR)/skid_entry.log 2>&1; status=$$?; tail -3 ../$(PROOF_DIR)/skid_entry.log; exit $$status
+
+# Synthesize one unit alone, whole and by part
+include tools/unit.mk
+.PHONY: unit-synthesis
+unit-synthesis: $(if $(UNIT_REVISION),,$(UNIT_RTL)) $(UNIT_SDC) tools/synth_unit.tcl tools/unit_report.py
+	$(run_unit_synthesis)
+
+# Prove the level engine's region sums equal to release 2.0's, and see the proof fail on a planted fault
+LEVEL_PROOF_RTL ?= rtl/preamble_stats.sv
+.PHONY: level-proof level-proof-test
+level-proof: formal/level_sums_reference.sv formal/level_sums_candidate.sv tools/level_proof_job.yaml $(LEVEL_PROOF_RTL)
+	$(call run_level_proof,$(LEVEL_PROOF_DIR),$(LEVEL_PROOF_RTL))
+level-proof-test: formal/level_sums_reference.sv formal/level_sums_candidate.sv tools/level_proof_job.yaml $(LEVEL_FAULT)
+	$(run_level_proof_test)
 
 # Lane report and hand-off views
 include flow/bmrx/handoff.mk

@@ -278,6 +278,11 @@ The new set applies from word ``i0 + 16`` on, both to the slicer and to the
 regions of the next pass. ``L_i`` of the last pass is kept for the store
 decision.
 
+Because a bin's region counts the boundaries at or below it, the regions are
+the runs of bins between the sorted boundaries, whatever the order of the
+means, and a tie gives an empty region. The engine sorts the three boundary
+bins and marks each bin of a group by the run it lies in.
+
 Point of use
 ~~~~~~~~~~~~
 
@@ -354,6 +359,12 @@ configuration write. A kept burst is still stored like any other. Its
 accumulators keep all 24 bits, its stored counts become the record that the
 store writes (``new_b``), and its live counts restart at zero, exactly as if
 the store had been written and read back.
+
+The statistics hold the record that the store writes in their record staging
+register, which is free from the start until the next prefetch lands. The
+store is written two cycles after the start, and a write or clear of the next
+ONU in the cycle between is held off there, since the prefetch that follows
+refills the staging anyway.
 
 Gradients of the old burst that have not reached the accumulators when the
 new master is loaded are dropped. The stored coefficients therefore hold the

@@ -100,11 +100,14 @@ module preamble_stats (
     );
 
     for (genvar b = 0; b < 64; b++) begin : g_bin
+        logic [3:0]  count;
         logic [16:0] sum;
 
         // Add with saturation
-        assign sum = {1'b0, histogram[b]} + 17'(code_count[b]);
-        assign histogram_next[b] = !count_valid ? histogram[b] : sum[16] ? 16'hffff : sum[15:0];
+        // Masking the four count bits holds the bin without a 16-bit select.
+        assign count = count_valid ? code_count[b] : 4'd0;
+        assign sum = {1'b0, histogram[b]} + 17'(count);
+        assign histogram_next[b] = sum[16] ? 16'hffff : sum[15:0];
 
         always_ff @(posedge histogram_clk) begin
             if (!reset_n || swap) begin
@@ -119,11 +122,10 @@ module preamble_stats (
 
     logic [7:0] stored_counts [64];
     logic [7:0] staged_counts [64];
-    logic [7:0] store_counts [64];
     logic [7:0] store_record [64];
+    logic       store_hold;
     logic       stored_clk;
     logic       staged_clk;
-    logic       store_clk;
 
     // Gate the stored counts
     clock_gate u_stored_gate (
@@ -133,20 +135,26 @@ module preamble_stats (
         .gated_clk   (stored_clk)
     );
 
+    // Hold the store record in staging
+    // The staged record is dead from the swap S until the next landing, which
+    // comes after S + 2, so staging carries the ending burst's store record
+    // from the swap's edge to its write at S + 2. A write or clear of the next
+    // ONU at S + 1 would overwrite it and is held off. That is safe, since the
+    // next burst starts only after a landing, which refills staging.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            store_hold <= 1'b0;
+        end else begin
+            store_hold <= swap;
+        end
+    end
+
     // Gate the staged record
     clock_gate u_staged_gate (
         .clk         (clk),
-        .enable      (record_load || record_clear),
+        .enable      (swap || ((record_load || record_clear) && !store_hold)),
         .test_enable (scan_en),
         .gated_clk   (staged_clk)
-    );
-
-    // Gate the store record
-    clock_gate u_store_gate (
-        .clk         (clk),
-        .enable      (swap),
-        .test_enable (scan_en),
-        .gated_clk   (store_clk)
     );
 
     for (genvar b = 0; b < 64; b++) begin : g_record
@@ -155,20 +163,19 @@ module preamble_stats (
 
         // Decay the record by a quarter
         // The product is taken at 10 bits before the shift. The count of the
-        // word added in the swap cycle is included.
+        // word added in the swap cycle is included. A live quarter above 255
+        // saturates the sum by itself, so it needs no clamp of its own.
         assign kept = 10'(stored_counts[b]) * 10'd3;
-        assign decayed = 9'(kept[9:2])
-                         + 9'(histogram_next[b][15:2] > 14'd255 ? 14'd255 : histogram_next[b][15:2]);
+        assign decayed = 9'(kept[9:2]) + 9'(histogram_next[b][9:2]);
 
-        assign store_record[b] = decayed > 9'd255 ? 8'hff : decayed[7:0];
+        assign store_record[b] = |histogram_next[b][15:10] || decayed[8] ? 8'hff : decayed[7:0];
 
-        always_ff @(posedge store_clk) begin
-            store_counts[b] <= store_record[b];
-        end
-
-        // A write or clear of the staged ONU wins over the record landing with it
+        // The store record wins over a write or clear in the swap cycle.
+        // A write or clear of the staged ONU wins over the record landing with it.
         always_ff @(posedge staged_clk) begin
-            if (record_clear || record_default) begin
+            if (swap) begin
+                staged_counts[b] <= store_record[b];
+            end else if (record_clear || record_default) begin
                 staged_counts[b] <= '0;
             end else begin
                 staged_counts[b] <= record_read_data[8*b+:8];
@@ -180,7 +187,7 @@ module preamble_stats (
             stored_counts[b] <= swap_load ? staged_counts[b] : store_record[b];
         end
 
-        assign record_write_data[8*b+:8] = record_store ? store_counts[b] : 8'h00;
+        assign record_write_data[8*b+:8] = record_store ? staged_counts[b] : 8'h00;
     end
 
     // Set in force at stage 1
@@ -283,7 +290,6 @@ module preamble_stats (
     // Region boundaries as bin numbers
 
     logic [6:0]  boundary_bin [1:3];
-    logic [63:0] at_or_above [1:3];
 
     // Bin b lies at or above boundary R_i when b - 32 >= ceil(R_i / 16).
     for (genvar i = 1; i < 4; i++) begin : g_boundary
@@ -296,9 +302,6 @@ module preamble_stats (
         always_ff @(posedge clk) begin
             boundary_bin[i] <= 7'(rounded + 11'sd32);
         end
-
-        // Mark the bins at or above the boundary
-        assign at_or_above[i] = {64{1'b1}} << boundary_bin[i];
     end
 
     // Read a group of 16 bins
@@ -309,6 +312,7 @@ module preamble_stats (
     logic [7:0]  read_stored [16];
     logic [19:0] read_product [16];
     logic [3:0]  read_member [16];
+    logic [63:0] member;
     logic        reading;
     logic [1:0]  next_group;
 
@@ -326,12 +330,18 @@ module preamble_stats (
     // Decode the next group a cycle ahead
     assign next_group = pass_start ? 2'd0 : pass_step[1:0] + 2'd1;
 
+    // Find the region of each bin of the group
+    level_regions u_regions (
+        .boundaries ({boundary_bin[3], boundary_bin[2], boundary_bin[1]}),
+        .group      (pass_step[1:0]),
+        .member     (member)
+    );
+
     for (genvar p = 0; p < 16; p++) begin : g_read
         logic [3:0]  select;
         logic [15:0] live;
         logic [7:0]  stored;
         logic [16:0] weight;
-        logic [1:0]  region [4];
 
         // Keep a copy of the select in every lane
         always_ff @(posedge clk) begin
@@ -353,18 +363,12 @@ module preamble_stats (
         // Weigh the bin by its place in the group once, for all regions
         assign weight = 17'(live) + 17'(stored);
 
-        // Find the region of each candidate bin
-        for (genvar group = 0; group < 4; group++) begin : g_region
-            assign region[group] = 2'(at_or_above[1][16*group+p]) + 2'(at_or_above[2][16*group+p])
-                                   + 2'(at_or_above[3][16*group+p]);
-        end
-
         always_ff @(posedge clk) begin
             if (reading) begin
                 read_live[p] <= live;
                 read_stored[p] <= stored;
                 read_product[p] <= 20'(weight) * 20'(p);
-                read_member[p] <= 4'b0001 << region[pass_step[1:0]];
+                read_member[p] <= member[4*p+:4];
             end
         end
     end
@@ -386,38 +390,38 @@ module preamble_stats (
         group_index <= read_group;
     end
 
+    // Pack the read lanes
+    logic [255:0] sum_live;
+    logic [127:0] sum_stored;
+    logic [319:0] sum_product;
+    logic [63:0]  sum_member;
+    logic [79:0]  live_sums;
+    logic [47:0]  stored_sums;
+    logic [91:0]  moment_sums;
+
+    for (genvar p = 0; p < 16; p++) begin : g_lane
+        assign sum_live[16*p+:16] = read_live[p];
+        assign sum_stored[8*p+:8] = read_stored[p];
+        assign sum_product[20*p+:20] = read_product[p];
+        assign sum_member[4*p+:4] = read_member[p];
+    end
+
+    // Add each region's bins
+    level_sums u_sums (
+        .live        (sum_live),
+        .stored      (sum_stored),
+        .product     (sum_product),
+        .member      (sum_member),
+        .live_sums   (live_sums),
+        .stored_sums (stored_sums),
+        .moment_sums (moment_sums)
+    );
+
     for (genvar r = 0; r < 4; r++) begin : g_group
-        logic [15:0] live_term [16];
-        logic [7:0]  stored_term [16];
-        logic [19:0] moment_term [16];
-        logic [19:0] live_sum;
-        logic [11:0] stored_sum;
-        logic [22:0] moment_sum;
-
-        // Mask the bins of other regions
-        for (genvar p = 0; p < 16; p++) begin : g_term
-            assign live_term[p] = read_member[p][r] ? read_live[p] : 16'd0;
-            assign stored_term[p] = read_member[p][r] ? read_stored[p] : 8'd0;
-            assign moment_term[p] = read_member[p][r] ? read_product[p] : 20'd0;
-        end
-
-        // Add the 16 terms as one sum
-        // The weight of a region is its live sum plus its stored sum.
-        always_comb begin
-            live_sum = '0;
-            stored_sum = '0;
-            moment_sum = '0;
-            for (int p = 0; p < 16; p++) begin
-                live_sum = live_sum + 20'(live_term[p]);
-                stored_sum = stored_sum + 12'(stored_term[p]);
-                moment_sum = moment_sum + 23'(moment_term[p]);
-            end
-        end
-
         always_ff @(posedge clk) begin
-            group_live[r] <= live_sum;
-            group_stored[r] <= stored_sum;
-            group_moment[r] <= moment_sum;
+            group_live[r] <= live_sums[20*r+:20];
+            group_stored[r] <= stored_sums[12*r+:12];
+            group_moment[r] <= moment_sums[23*r+:23];
         end
     end
 
@@ -553,6 +557,110 @@ module preamble_stats (
             levels_ok <= total_live[0] >= 22'(min_level_count) && total_live[1] >= 22'(min_level_count)
                          && total_live[2] >= 22'(min_level_count) && total_live[3] >= 22'(min_level_count);
         end
+    end
+
+endmodule
+
+// Level engine regions
+
+// The region of a bin is the number of boundaries at or below it, so the
+// regions are the runs of bins between the sorted boundaries, whatever the
+// order of the means. A tie leaves a run empty. Lane p of the group holds bin
+// 16 * group + p, and its one-hot region is in bits 4p + 3 to 4p.
+module level_regions (
+    input  logic [20:0] boundaries,
+    input  logic [1:0]  group,
+    output logic [63:0] member
+);
+
+    logic [6:0]  sorted [1:3];
+    logic [63:0] at_or_above [1:3];
+
+    // Sort the boundaries
+    always_comb begin
+        logic [6:0] low;
+        logic [6:0] middle;
+        logic [6:0] high;
+        low = boundaries[6:0];
+        middle = boundaries[13:7];
+        high = boundaries[20:14];
+        if (low > middle) begin
+            {low, middle} = {middle, low};
+        end
+        if (middle > high) begin
+            {middle, high} = {high, middle};
+        end
+        if (low > middle) begin
+            {low, middle} = {middle, low};
+        end
+        sorted[1] = low;
+        sorted[2] = middle;
+        sorted[3] = high;
+    end
+
+    // Mark the bins at or above each boundary
+    for (genvar i = 1; i < 4; i++) begin : g_above
+        assign at_or_above[i] = {64{1'b1}} << sorted[i];
+    end
+
+    // Pick the run of each bin of the group
+    for (genvar p = 0; p < 16; p++) begin : g_lane
+        logic [3:1] above;
+
+        for (genvar i = 1; i < 4; i++) begin : g_boundary
+            assign above[i] = at_or_above[i][{group, 4'(p)}];
+        end
+
+        assign member[4*p+:4] = {above[3], above[2] && !above[3], above[1] && !above[2], !above[1]};
+    end
+
+endmodule
+
+// Level engine region sums
+
+// Lane p's counts, product and one-hot region sit at p times their widths, and
+// region r's sums at r times theirs.
+module level_sums (
+    input  logic [255:0] live,
+    input  logic [127:0] stored,
+    input  logic [319:0] product,
+    input  logic [63:0]  member,
+    output logic [79:0]  live_sums,
+    output logic [47:0]  stored_sums,
+    output logic [91:0]  moment_sums
+);
+
+    for (genvar r = 0; r < 4; r++) begin : g_region
+        logic [15:0] live_term [16];
+        logic [7:0]  stored_term [16];
+        logic [19:0] moment_term [16];
+        logic [19:0] live_sum;
+        logic [11:0] stored_sum;
+        logic [22:0] moment_sum;
+
+        // Mask the bins of other regions
+        for (genvar p = 0; p < 16; p++) begin : g_term
+            assign live_term[p] = member[4*p+r] ? live[16*p+:16] : 16'd0;
+            assign stored_term[p] = member[4*p+r] ? stored[8*p+:8] : 8'd0;
+            assign moment_term[p] = member[4*p+r] ? product[20*p+:20] : 20'd0;
+        end
+
+        // Add the 16 terms as one sum
+        // The weight of a region is its live sum plus its stored sum.
+        always_comb begin
+            live_sum = '0;
+            stored_sum = '0;
+            moment_sum = '0;
+            for (int p = 0; p < 16; p++) begin
+                live_sum = live_sum + 20'(live_term[p]);
+                stored_sum = stored_sum + 12'(stored_term[p]);
+                moment_sum = moment_sum + 23'(moment_term[p]);
+            end
+        end
+
+        assign live_sums[20*r+:20] = live_sum;
+        assign stored_sums[12*r+:12] = stored_sum;
+        assign moment_sums[23*r+:23] = moment_sum;
     end
 
 endmodule

@@ -38,6 +38,10 @@ step reset_x make reset-x-check
 # Prove the skid entry property of the burst controller
 step skid_proof make skid-proof
 
+# Prove the level engine's region sums, and see the proof fail on a planted boundary
+step level_proof make level-proof
+step level_proof_test make level-proof-test
+
 # Build the layout at full size as far as the flow goes
 step layout make place
 
