@@ -123,7 +123,7 @@ def main():
     allowance = float(setting("UTILIZATION_ALLOWANCE"))
     checker.item("utilization", utilization <= planned + allowance,
                  f"{utilization:.1f}% of the core of {core_area:.0f} um2 (cells, taps and macros, no fill), "
-                 f"planned {planned:.0f}% for the synthesized netlist, allowed {planned + allowance:.0f}%")
+                 f"planned {planned:.0f}% for the synthesized netlist, allowed {planned + allowance:.1f}%")
 
     # SLVT share of the logic cells
     limit = float(setting("SLVT_SHARE_LIMIT"))

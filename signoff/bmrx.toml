@@ -1,4 +1,4 @@
-# Witherod-BMRX release 2.0 sign-off, as implemented
+# Witherod-BMRX release 2.1 sign-off, as implemented
 
 include = "signoff/bmrx.limits.toml"
 design = "design.json"
@@ -75,6 +75,15 @@ max = 38.0
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 47.0
+
+# Area goals of release 2.1, spare cells included
+[[goal]]
+figure = "placed_cells"
+max = 100000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14000
 
 # Macro clock gates held closed in store writes
 [[fault]]

@@ -259,7 +259,7 @@ report_corner_timing clock_built
 # Repair drive, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 
 # Bound the SLVT share, then repair setup without SLVT
 restore_lvt

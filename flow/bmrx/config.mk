@@ -70,6 +70,10 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
+# The placer's timing-driven repair buffers only for its own estimate. Kept,
+# its buffers added 3.5% to the cell area at 18% overflow, before the cells
+# had settled, and the repair after placement buffers again where it must.
+export GPL_KEEP_OVERFLOW = 0
 export REGION_DENSITY = 0.5
 export LANE_REGION_WIDTH = 12
 export OUT_REGION_WIDTH = 10
@@ -108,6 +112,8 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 # The ECO times on the sign-off's own parasitics, so it pads hold only a little.
 export ECO_HOLD_MARGIN = 3
+# Delay cells that hold repair may use, in LVT and RVT
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Fill
 # The fill of each gap takes the threshold voltage of its neighbours.
@@ -120,8 +126,9 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
 
 # Checks of the final layout
 # The core was sized at 62% for the synthesized netlist. Scan flops, taps,
-# the trees and repair buffers may add up to 8 points, as in the floorplan check.
-export UTILIZATION_ALLOWANCE = 8
+# the trees, repair buffers and spares may add up to 6.5 points, so that the
+# routed block stays at or below 68.5%.
+export UTILIZATION_ALLOWANCE = 6.5
 export CLOCK_INSERTION_LIMIT = 380
 export CLOCK_SKEW_LIMIT = 60
 export LANE_SKEW_LIMIT = 60

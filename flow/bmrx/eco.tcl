@@ -29,8 +29,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup and hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
+
+# Bound the SLVT share, then repair setup again
+# Cells of one path can go back to LVT in one batch, each with slack to
+# spare, and together miss setup by 35 ps, as one slice to hub path did.
 restore_lvt
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Repair hold in scan shift
 # The first mode that is set takes the place of the functional one and drops
@@ -38,7 +43,7 @@ restore_lvt
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 report_corner_timing eco_shift_before
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 report_corner_timing eco_shift
 detailed_placement
 

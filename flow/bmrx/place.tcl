@@ -7,7 +7,8 @@ load_stage grid
 source flow/bmrx/regions.tcl
 
 # Place globally, timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
+    -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
 
 # Stitch the chains by location
 source flow/bmrx/scan_chains.tcl

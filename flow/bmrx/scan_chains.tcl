@@ -33,6 +33,37 @@ proc serpentine {flops band} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Order flops by clock gate, each gate's flops along rows
+# Neighbours under different gates were most of the shift hold repair, since
+# the tree builder balances gated and free branches only coarsely. The gates
+# follow each other by the serpentine order of their flops' middle.
+proc gate_order {flops band} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        set row [expr {int($sum_y / $count / $band)}]
+        set along [expr {$row % 2 ? -$sum_x / $count : $sum_x / $count}]
+        lappend keyed [list $row $along $net]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[serpentine [dict get $groups [lindex $item 2]] $band]
+    }
+    puts "scan: [llength $flops] flops under [dict size $groups] clock nets"
+    return $ordered
+}
+
 # Remove a net that nothing reads, with the ties and buffers that drive only it
 proc remove_unread {net} {
     if {[llength [$net getBTerms]]} return
@@ -105,7 +136,7 @@ dict for {source flops} $domains {
     } else {
         error "scan: flops clocked from $source"
     }
-    set ordered [serpentine $flops $band]
+    set ordered [gate_order $flops $band]
     set count [llength $chains]
     set total [llength $ordered]
     foreach chain $chains index [lsearch -all $chains *] {

@@ -81,3 +81,33 @@ proc report_corner_timing {name} {
     report_checks -path_delay max -fields {slew cap fanout} > $::build/${name}_setup_path.rpt
     report_checks -path_delay min -fields {slew cap fanout} > $::build/${name}_hold_path.rpt
 }
+
+# Repair hold with the kit's delay cells
+# The small-drive pattern of DONT_USE_CELLS bars the HB delay cells, which give
+# two to three times a BUFx2's delay for the area. They are free only here, so
+# that setup repair never buffers with them. Hold repair also resizes port
+# buffers and rebuffers into delay cells, which then miss setup and slew on
+# their long wires, so those go back to their masters. Drive repair then mends
+# the slew of new delay cells on long wires, and a last hold repair without
+# delay cells mends what the two undid.
+proc repair_hold {margin} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+    set restored 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || ![string match HB* [[$inst getMaster] getName]]} continue
+        if {[dict get $masters $name] ne [$inst getMaster]} {
+            $inst swapMaster [dict get $masters $name]
+            incr restored
+        }
+    }
+    puts "hold: $restored cells resized into delay cells went back to their masters"
+    repair_design
+    repair_timing -hold -hold_margin $margin
+}
