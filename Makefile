@@ -41,8 +41,8 @@ $(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v flow/bmrx/floorplan.tcl flo
 $(RESULTS_DIR)/grid.odb: $(RESULTS_DIR)/floorplan.odb flow/bmrx/grid.tcl
 	$(call run_router,flow/bmrx/grid.tcl,$(RESULTS_DIR)/grid.log)
 
-# Regions, placement, scan chains and repair
-$(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/grid.odb flow/bmrx/place.tcl flow/bmrx/regions.tcl flow/bmrx/scan_chains.tcl
+# Regions, placement, spare groups, scan chains and repair
+$(RESULTS_DIR)/place.odb: $(RESULTS_DIR)/grid.odb flow/bmrx/place.tcl flow/bmrx/regions.tcl flow/bmrx/spares.tcl flow/bmrx/scan_chains.tcl flow/bmrx/config.mk
 	$(call run_router,flow/bmrx/place.tcl,$(RESULTS_DIR)/place.log)
 
 # Clock trees, repair at both corners
@@ -80,7 +80,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/bmrx/gds.py
 $(IMAGE): $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py
 	@mkdir -p $(dir $(IMAGE))
 	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png klayout -zz -r flow/bmrx/image.py
-	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 $@
+	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 -strip -define png:exclude-chunks=date,time $@
 
 # Floorplan and scan targets on the placed layout
 PLACED_DEF ?= $(RESULTS_DIR)/place.def
@@ -121,6 +121,44 @@ area-tables: $(AREA_BEFORE)/eco_area.tsv $(AREA_BEFORE)/eco_repair.tsv $(RESULTS
 check-cells: $(LAYOUT_DEF)
 	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
 
+# Spare groups on their grid, tied and open
+.PHONY: check-spares check-spares-test
+check-spares: $(LAYOUT_DEF) scripts/check_spares.py
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF)
+
+# Bad inputs of the spare check, made from the layout's DEF
+# Each case gives a DEF, the exit status it must give and a line its output
+# must hold. Status 1 is a difference and 2 an unreadable file. The cases take
+# one group away, make its first flop a scan flop, wire that flop's D into a
+# chain, add a line that no DEF has, and drop the nets.
+SPARE_CHECK_DIR ?= build/checks/spares
+SPARE_TEST_GROUP ?= spare_2_1
+spare_case = python3 scripts/check_spares.py --def $(1) > $(SPARE_CHECK_DIR)/$(2).txt 2>&1; \
+	status=$$?; grep -E '^FAIL|ERROR|: (PASS|FAIL)$$' $(SPARE_CHECK_DIR)/$(2).txt; \
+	test $$status -eq $(3) || { echo "check-spares-test: $(2) gave status $$status, expected $(3)"; exit 1; }; \
+	grep -qF -- '$(4)' $(SPARE_CHECK_DIR)/$(2).txt || { echo "check-spares-test: $(2) lacks '$(4)'"; exit 1; }
+check-spares-test: $(LAYOUT_DEF) scripts/check_spares.py
+	@mkdir -p $(SPARE_CHECK_DIR)
+	$(call spare_case,$(LAYOUT_DEF),good,0,check_spares: PASS)
+	awk -v group=$(SPARE_TEST_GROUP)_ -v cells=$(words $(SPARE_CELLS)) \
+		'$$1 == "COMPONENTS" && NF == 3 { print $$1, $$2 - cells, $$3; next } \
+		$$1 == "NETS" && NF == 3 { print $$1, $$2 - 2, $$3; next } \
+		$$1 == "-" && index($$2, group) == 1 { removed++; skip = 1 } \
+		skip { if ($$NF == ";") skip = 0; next } \
+		{ print } END { exit removed != cells + 2 }' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/removed_group.def
+	$(call spare_case,$(SPARE_CHECK_DIR)/removed_group.def,removed_group,1,missing $(SPARE_TEST_GROUP))
+	sed -e 's/^\( *- $(SPARE_TEST_GROUP)_flop0 \)DFFHQNx1_ASAP7_75t_L /\1SDFHx1_ASAP7_75t_L /' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/scan_flop.def
+	grep -q -- '- $(SPARE_TEST_GROUP)_flop0 SDFHx1_ASAP7_75t_L ' $(SPARE_CHECK_DIR)/scan_flop.def
+	$(call spare_case,$(SPARE_CHECK_DIR)/scan_flop.def,scan_flop,1,$(SPARE_TEST_GROUP)_flop0 is SDFHx1_ASAP7_75t_L)
+	sed -e 's/ ( $(SPARE_TEST_GROUP)_flop0 D )//' -e '0,/ SI ) /s// SI ) ( $(SPARE_TEST_GROUP)_flop0 D ) /' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/chained_flop.def
+	test $$(grep -c -- '( $(SPARE_TEST_GROUP)_flop0 D )' $(SPARE_CHECK_DIR)/chained_flop.def) -eq 1
+	$(call spare_case,$(SPARE_CHECK_DIR)/chained_flop.def,chained_flop,1,$(SPARE_TEST_GROUP)_flop0 D is on)
+	sed -e '/^COMPONENTS /a\    spare cells follow' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/unparsed_line.def
+	$(call spare_case,$(SPARE_CHECK_DIR)/unparsed_line.def,unparsed_line,2,unparsed line in COMPONENTS)
+	sed -e '/^NETS /,/^END NETS/d' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/no_nets.def
+	$(call spare_case,$(SPARE_CHECK_DIR)/no_nets.def,no_nets,2,no NETS section)
+	@echo "check-spares-test: PASS, the check passed $(LAYOUT_DEF) and failed the removed group, the scan flop, the chained flop, the unparsed line and the missing nets"
+
 checks: check-clocks check-cells
 
 # Constraints and taps before routing
@@ -141,13 +179,14 @@ signoff:
 	$(MAKE) eco SIGNOFF_OUT=build/signoff_slack
 	signoff run signoff/bmrx.toml -D layout=eco --out build/signoff_release $(SIGNOFF_FLAGS)
 	$(MAKE) checks LAYOUT=eco
+	$(MAKE) check-spares LAYOUT=eco
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check SCAN_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) reset-x-check
 	$(MAKE) skid-proof
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) lane-report
-	$(MAKE) handoff pin-table
+	$(MAKE) handoff pin-table spare-table
 	$(MAKE) check-abstract
 	$(MAKE) image LAYOUT=eco
 signoff-slack: $(LAYOUT_DEF)

@@ -16,6 +16,7 @@ CHANNEL_TOLERANCE = 0.1
 OUTLINE_TOLERANCE = 0.3
 ASPECT_TOLERANCE = 0.05
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop\d+$")
 CHAIN_DOMAINS = ["core_clk"] * 8 + ["lane0_clk", "lane1_clk", "lane2_clk"]
 # Ports of the interface: 3 lanes of 20, 35 configuration, 65 decision, 28 south
 PORT_COUNT = 189
@@ -408,6 +409,20 @@ def check_chains(checker, design, cells):
                      f"{length} flops in {CHAIN_DOMAINS[chain]}" + (f"; {'; '.join(problems)}" if problems else ""))
     checker.item("chain count", chains == len(CHAIN_DOMAINS) and len(seen) == len(stitched),
                  f"{chains} chains of {len(CHAIN_DOMAINS)}, holding {len(seen)} of {len(stitched)} stitched scan flops")
+    unchained = sorted(set(flops) - seen)
+    checker.item("scan flops on no chain", not unchained,
+                 f"{len(unchained)} of {len(flops)} scan flops" + (f", such as {unchained[0]}" if unchained else ""))
+
+    # Spare flops stay plain and off the chains, kept for metal-only fixes
+    plain = setting("SCAN_PLAIN_FLOP")
+    spares = sorted(n for n in design["components"] if SPARE_FLOP.match(n))
+    scanned = [n for n in spares if not design["components"][n]["master"].startswith(plain)
+               or n in seen or (n, "SI") in design["pin_nets"]]
+    masters = ", ".join(sorted({design["components"][n]["master"] for n in spares if n not in scanned})) or "none"
+    checker.item("spare flops", not scanned,
+                 f"{len(spares) - len(scanned)} spare flops ({masters}) on no chain, plain flops kept for "
+                 f"metal-only fixes" + (f"; {len(scanned)} are scan flops or stitched, such as {scanned[0]}"
+                                        if scanned else ""))
 
 
 def main():

@@ -45,6 +45,9 @@ step level_proof_test make level-proof-test
 # Build the layout at full size as far as the flow goes
 step layout make place
 
+# Show the spare check failing on a removed group and on a chained spare flop
+step spares_check make check-spares-test LAYOUT=place
+
 # Hold the placed design to the floorplan and scan targets
 step floorplan make check-floorplan
 

@@ -10,20 +10,25 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 RECORD = re.compile(r"^scan: chain (\d+) in (\w+) holds (\d+) flops", re.M)
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7")
 PASS_CELL = re.compile(r"(BUF|HB\d|INV|CKINV)\w*_ASAP7")
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop\d+$")
 
 
 def read_netlist(path):
     """Map each net to its driver and list the scan flops."""
     drivers = {}
     flops = []
+    spares = {}
     for master, name, pins in INSTANCE.findall(path.read_text()):
         connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        if SPARE_FLOP.match(name):
+            spares[name] = master
         if SCAN_FLOP.match(master):
             flops.append(name)
-            drivers[connections["QN"]] = (name, master, connections["SI"])
+            if "QN" in connections and "SI" in connections:
+                drivers[connections["QN"]] = (name, master, connections["SI"])
         elif PASS_CELL.match(master) and "A" in connections and "Y" in connections:
             drivers[connections["Y"]] = (name, master, connections["A"])
-    return drivers, flops
+    return drivers, flops, spares
 
 
 def trace(chain, drivers):
@@ -59,7 +64,7 @@ def main():
         sys.exit(f"trace_scan_chains: {args.record} records chains {sorted(record)}")
 
     # Read the netlist
-    drivers, all_flops = read_netlist(args.netlist)
+    drivers, all_flops, spares = read_netlist(args.netlist)
     print(f"trace_scan_chains: {len(all_flops)} scan flops in {args.netlist}")
 
     # Trace every chain
@@ -84,9 +89,18 @@ def main():
         plusargs.append(f"+length_{chain}={record[chain]} +inverted_{chain}={inverted}")
 
     # Find flops on no chain
+    # Spare flops are plain flops on no chain, kept for metal-only fixes. A
+    # spare that became a scan flop or joined a chain fails.
     unchained = len(all_flops) - len(seen & set(all_flops))
     print(f"trace_scan_chains: {unchained} scan flops on no chain")
     failures += unchained > 0
+    scanned = sorted(name for name, master in spares.items() if SCAN_FLOP.match(master) or name in seen)
+    masters = ", ".join(sorted({master for name, master in spares.items() if name not in scanned})) or "none"
+    print(f"trace_scan_chains: {len(spares) - len(scanned)} spare flops ({masters}) on no chain, "
+          "plain flops kept for metal-only fixes")
+    if scanned:
+        print(f"trace_scan_chains: {len(scanned)} spare flops are scan flops or on a chain, such as {scanned[0]}")
+    failures += bool(scanned)
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(plusargs) + "\n")

@@ -78,6 +78,17 @@ export REGION_DENSITY = 0.5
 export LANE_REGION_WIDTH = 12
 export OUT_REGION_WIDTH = 10
 
+# Spare cells
+# Groups stand on a grid of this pitch in um, each at most SPARE_SHIFT um along
+# its row from its grid point, to clear the taps. Cells are listed west to
+# east as type:cell, and the types in SPARE_TIE_HIGH tie their inputs high.
+export SPARE_PITCH = 20
+export SPARE_SHIFT = 3
+export SPARE_THRESHOLD = _ASAP7_75t_L
+export SPARE_CELLS = flop:DFFHQNx1 inverter:INVx1 nand:NAND2x1 nor:NOR2x1 and_or_invert:AOI21x1 tie_high:TIEHIx1 \
+	tie_low:TIELOx1 and_or:AO22x1 buffer:BUFx4 nor:NOR2x1 nand:NAND2x1 inverter:INVx1 flop:DFFHQNx1
+export SPARE_TIE_HIGH = nand
+
 # Fast corner for hold
 # fakeram_256x64 has one typical view, which serves both corners under its own derate.
 fast_libraries = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst SS,FF,$(subst %,$(1),$(library_groups))))

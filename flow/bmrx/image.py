@@ -37,12 +37,16 @@ groups = [
     ("lanes", "Lanes, alignment", 0x2ed1c4),
     ("out", "Decision output", 0xf2506e),
     ("trunk", "Clock trunk", 0xffe14d),
+    ("spares", "Spare groups", 0xffffff),
 ]
 unit_prefixes = [
     ("u_slice", "slices"), ("u_hub", "hub"), ("u_stats", "stats"), ("u_burst", "burst"),
     ("u_lane", "lanes"), ("u_align", "lanes"), ("u_out", "out"),
 ]
 trunk_prefixes = ("clock_trunk_", "clock_root")
+spare_name = re.compile(r"(spare_\d+_\d+)_")
+# A group is 5 um by one row, a dot at 800 pixels, so a square marks it.
+spare_marker = 3600
 synthesized_name = re.compile(r"(_\d+_|remap\d+)$")
 pin_pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 point_pattern = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
@@ -140,6 +144,8 @@ labels = {}
 for name, (master, _, _, _) in cells.items():
     if master.startswith("fakeram"):
         labels[name] = "memory"
+    elif spare_name.match(name):
+        labels[name] = "spares"
     elif name.startswith(trunk_prefixes):
         labels[name] = "trunk"
     else:
@@ -162,7 +168,7 @@ while frontier:
         votes = {}
         for other in neighbours[name]:
             group = labels.get(other)
-            if group and group not in ("memory", "trunk"):
+            if group and group not in ("memory", "trunk", "spares"):
                 votes[group] = votes.get(group, 0) + 1
         if votes:
             assigned[name] = max(votes, key=votes.get)
@@ -195,6 +201,18 @@ for name, (master, x, y, orientation) in cells.items():
         width, height = height, width
     top.shapes(layers[labels.get(name, "other")]).insert(pya.Box(x, y, x + width, y + height))
 
+# Mark each spare group with a square on its middle
+spare_boxes = {}
+for name, (master, x, y, orientation) in cells.items():
+    match = spare_name.match(name)
+    if match:
+        width, height = sizes[master]
+        box = pya.Box(x, y, x + width, y + height)
+        spare_boxes[match.group(1)] = spare_boxes.get(match.group(1), box) + box
+for box in spare_boxes.values():
+    top.shapes(layers["spares"]).insert(pya.Box(box.center(), box.center()).enlarged(spare_marker // 2))
+print(f"image: marked {len(spare_boxes)} spare groups")
+
 wire_shapes = top.shapes(layers["wires"])
 for layer, left, bottom, right, upper in wires:
     if layer in signal_layers:
@@ -213,7 +231,7 @@ swatch = 5400
 pitch = 9600
 legend_left = die.right + 8000
 legend_right = legend_left
-legend = groups[3:9] + [groups[2], groups[9], groups[1], groups[0]]
+legend = groups[3:9] + [groups[2], groups[9], groups[10], groups[1], groups[0]]
 for index, (group, label, _) in enumerate(legend):
     bottom = die.top - 6000 - index * pitch - swatch
     top.shapes(layers[group]).insert(pya.Box(legend_left, bottom, legend_left + swatch, bottom + swatch))

@@ -10,6 +10,9 @@ source flow/bmrx/regions.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
     -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
 
+# Add the spare groups, fixed on their grid
+source flow/bmrx/spares.tcl
+
 # Stitch the chains by location
 source flow/bmrx/scan_chains.tcl
 
