@@ -386,3 +386,73 @@ covers it. The runs are in the run record "Power recovery".
      - high
      - No hold stage on the macro inputs.
      - the power by component and by unit in the power record
+
+Release 2.1
+-----------
+
+Release 2.1 recovers area in the statistics unit and the repair buffers and
+adds spare cells for metal-only fixes, with release 2.0's function, pins,
+outline and clocks. Findings A1 to A4 came from a reading of its plan before
+the work. The runs are in the run record "Area recovery".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The unit's first figures came from a synthesis whose clock was given
+       in nanoseconds to a kit that counts in picoseconds, and the region-sum
+       share from a stand-in that also cut 15 of the 16 read lanes. A fixed
+       cell goal for the unit rested on them.
+     - medium
+     - The unit is measured again at 723.38 ps, one part at a time with the
+       lanes kept. The unit has no fixed goal. The block goals come from the
+       realistic savings, and the unit's figures before and after are
+       recorded.
+     - ``make unit-synthesis`` (release 2.0 with ``UNIT_REVISION=7f98aac``),
+       its report in the area record
+   * - A2
+     - A store record merged into the staging record is zeroed by a clear of
+       the next ONU that raises ``record_clear`` in cycle S + 1, and the store
+       in S + 2 then writes zeros as the ending ONU's record.
+     - medium
+     - The store copy ``store_counts``, live from the swap's edge to its
+       write in S + 2, is dropped. The store record rides in staging, which
+       is free over those cycles, and ``store_hold`` holds a clear or write
+       of staging off in S + 1. The prefetch that follows refills staging.
+     - the cases ``swap_clear`` and ``swap_write`` (a clear and a write of
+       the new next ONU in each of cycles S to S + 2, each followed by the
+       ending ONU's next burst), and the planted fault
+       ``tests/faults/store_in_staging.patch``, which opens the hold and
+       fails ``swap_clear``
+   * - A3
+     - Spare flops with a tied scan enable would be scan flops on no chain,
+       which the chain trace fails, and the floorplan check would count them
+       as stitched.
+     - high
+     - Spare flops are plain D flops with D and clock tied. The chain trace
+       and the floorplan check name them as spares, plain flops kept for
+       metal-only fixes, and fail on a spare that is a scan flop or on a
+       chain.
+     - ``make scan-check`` and ``make check-floorplan`` on the spare layout,
+       and ``make check-spares-test``, which fails the spare check on a
+       removed group, on a spare flop made a scan flop and on one wired into
+       a chain
+   * - A4
+     - Chains stitched along the tree's leaves after the tree would leave
+       the scan ports unbuffered, break the chain length record and make CI
+       judge chains that no longer exist.
+     - medium
+     - The chains are ordered before the tree, at the stitch after global
+       placement, gate by gate so that neighbours share a clock gate, and
+       along rows within each gate. The record, the port buffers and the CI
+       chain check stay where they were. Hold in shift mode is repaired at
+       FF in the timing ECO.
+     - sign-off electrical and slack in shift mode, the scan shift through
+       the 11 chains, and the count of hold buffers that end at scan-in
+       pins before and after in the area record

@@ -223,7 +223,7 @@ def main():
         while True:
             source = driver.get(net)
             if source is None:
-                kind = "port " + net if net in ports else "undriven"
+                kind = "input port" if net in ports else "undriven"
                 break
             source_name = source[0]
             if is_repair(source_name) and "A" in instances[source_name][1]:
@@ -235,7 +235,7 @@ def main():
             elif source_master.startswith("TIE"):
                 kind = "tie"
             else:
-                kind = f"gate of {unit_of(source_name)}"
+                kind = f"gate of {unit_of(source_name)}" if unit_of(source_name) != "top" else "gate with a flat name"
             break
         if net in ports or net.startswith("scan_enable"):
             kind = "scan_en tree" if "scan_en" in net else kind

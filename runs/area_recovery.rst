@@ -1,10 +1,16 @@
-Area recovery in the preamble statistics
-========================================
+Area recovery
+=============
 
-Release 2.1 makes ``preamble_stats`` smaller with the same values at its
-ports in every cycle. This record gives you the unit synthesis before and
-after, each candidate that was tried and what it gave, the decision on the
-record copies, and the proof of the level engine's region sums.
+Release 2.1 keeps release 2.0's function, pins, outline and clocks, makes
+the block smaller and spends part of the room on spare cells for metal-only
+fixes. This record gives you the synthesis of ``preamble_stats`` before and
+after, each candidate that was tried there and what it gave, the decision on
+the record copies and the proof of the level engine's region sums, then the
+repair buffers of the layout by cause, the flow changes and attempts, the
+spare cells, and the placed cells, area and power of the release against
+release 2.0. The tables of cells and repair buffers are generated in
+``runs/area_tables.rst`` and the power tables in
+``runs/power_tables_2_1.rst``.
 
 Unit synthesis
 --------------
