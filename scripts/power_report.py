@@ -26,12 +26,14 @@ FILL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clock_)")
 REPAIR_NAMES = re.compile(r"^(rebuffer|hold|load_slew|fanout|split|wire|max_length|record_decay_isolation)\d*")
 PORT_NAMES = re.compile(r"^(input\d+|output\d+|scan_enable_port\d*)$")
+SPARE_NAMES = re.compile(r"^spare_\d+_\d+_[a-z_]+\d+$")
 
 UNIT_ORDER = ["u_stats", "u_hub", "u_slice", "u_burst", "u_lane", "u_align", "u_out"]
 CLOCK_ROW = "clock tree"
 REPAIR_ROW = "repair buffers"
 PORT_ROW = "port buffers"
 FILL_ROW = "fill and taps"
+SPARE_ROW = "spare cells"
 UNASSIGNED_ROW = "no unit found"
 
 
@@ -428,7 +430,9 @@ def read_netlist(path, macros):
                 else:
                     loads[net].append(name)
                     instance["inputs"].append(net)
-        if instance["pins"] and macro is None and not any(pin in CELL_OUTPUTS for pin in instance["pins"]):
+        # Spare cells leave their outputs open, so the netlist names inputs only.
+        spare = SPARE_NAMES.match(name) is not None
+        if instance["pins"] and macro is None and not spare and not any(pin in CELL_OUTPUTS for pin in instance["pins"]):
             raise PowerError(f"{path}: {name} ({instance['cell']}) has no pin known as an output")
     return {"instances": instances, "driver": driver, "loads": loads}
 
@@ -451,6 +455,8 @@ def classify(name, cell, macro_prefixes, macro_cells):
         return ("repair", REPAIR_ROW)
     if PORT_NAMES.match(name):
         return ("port", PORT_ROW)
+    if SPARE_NAMES.match(name):
+        return ("spare", SPARE_ROW)
     return None
 
 
@@ -785,7 +791,10 @@ def unit_rows(runs):
         ordered.append(("macro", frozenset(members), f"{span}, SRAMs"))
         ordered.append(("gate", frozenset(members), f"{span}, clock gates and leaf buffers"))
     ordered.append(("added", None, "SRAMs, added by the limits"))
-    for row in (CLOCK_ROW, REPAIR_ROW, PORT_ROW, FILL_ROW, UNASSIGNED_ROW):
+    spares = any(row == SPARE_ROW for run in runs for row in run["rows"].values())
+    for row in (CLOCK_ROW, REPAIR_ROW, PORT_ROW, SPARE_ROW, FILL_ROW, UNASSIGNED_ROW):
+        if row == SPARE_ROW and not spares:
+            continue
         ordered.append(("row", row, row[0].upper() + row[1:]))
     return ordered
 
@@ -1012,7 +1021,9 @@ def write_document(path, runs, command, clock):
         "buffer (``clock_`` and the SRAM's name). Among the instances without a unit in their name, "
         "``clkbuf_*`` and ``clock_*`` cells form the clock tree, ``rebuffer*``, ``hold*``, ``load_slew*``, "
         "``fanout*`` and ``record_decay_isolation*`` cells are repair buffers, and ``input*`` and ``output*`` "
-        "cells are port buffers. These buffers stay in rows of their own, as do the fill, decap and tap cells.")
+        "cells are port buffers. These buffers stay in rows of their own, as do the fill, decap and tap cells"
+        + (", and the spare cells (``spare_*``)." if any(row == SPARE_ROW for run in runs for row in run["rows"].values())
+           else "."))
     paragraph(lines,
         "Every other instance is logic, with a synthesis name (``_012345_``) or a ``remap*`` or "
         "``record_decay_*`` name. It is counted to the unit that most of its loads belong to, looking through "
