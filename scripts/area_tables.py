@@ -92,7 +92,7 @@ def main():
     for group, title, label in (("hold cell", "Hold buffers by cell", "Cell"),
                                 ("hold chain end", "Hold buffer chains by the pin that ends them", "End of the chain")):
         keys = set(repair["before"][group]) | set(repair["after"][group])
-        keys = sorted(keys, key=lambda key: -max(int(repair[side][group].get(key, ["0"])[0]) for side in ("before", "after")))
+        keys = sorted(keys, key=lambda key: (-max(int(repair[side][group].get(key, ["0"])[0]) for side in ("before", "after")), key))
         rows = [[key] + [f"{int(repair[side][group].get(key, ['0'])[0]):,}" for side in ("before", "after")] for key in keys]
         lines += table(title, [label, names[0], names[1]], rows)
 
@@ -100,7 +100,7 @@ def main():
     for group, title, label in (("rebuffer cause", "Rebuffers by the driver of the net that caused them", "Driver"),
                                 ("rebuffer band", "Rebuffers by the fanout of the net that caused them", "Fanout")):
         keys = set(repair["before"][group]) | set(repair["after"][group])
-        keys = sorted(keys, key=lambda key: -max(int(repair[side][group].get(key, ["0"])[0]) for side in ("before", "after")))
+        keys = sorted(keys, key=lambda key: (-max(int(repair[side][group].get(key, ["0"])[0]) for side in ("before", "after")), key))
         rows = [[key] + [f"{int(repair[side][group].get(key, ['0'])[0]):,}" for side in ("before", "after")] for key in keys]
         lines += table(title, [label, names[0], names[1]], rows)
 
