@@ -202,3 +202,53 @@ paths and the causes.
      - 0
      - 14,518
      - ``release_2_0.rst``, ``power_recovery.rst``
+   * - release 2.1 flow on release 2.0's RTL, hold repair free to use the
+       kit's delay cells
+     - GDS, timing ECO, sign-off slack and electrical
+     - -33.2
+     - -72.1
+     - +5.1
+     - 0
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - release 2.1 flow on release 2.0's RTL, resized cells put back, the
+       ECO's threshold step last
+     - GDS, timing ECO, sign-off slack and electrical
+     - -35.0
+     - -37.6
+     - +6.0
+     - 0
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - release 2.1 flow on release 2.0's RTL, setup repaired after the
+       threshold step
+     - GDS, timing ECO, sign-off slack and electrical
+     - +5.1
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - release 2.1 in the working tree of commit 62c716f, with earlier
+       stages of the same sources in its build folder
+     - ``make signoff``
+     - +6.5
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0
+     - 13,889
+     - ``area_recovery.rst``
+   * - release 2.1 from a clean checkout of commit 2863219 (the same
+       layout, byte for byte)
+     - ``make signoff``, and the release run
+     - +6.5
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0
+     - 13,889
+     - ``release_2_1.rst``, ``area_recovery.rst``

@@ -249,7 +249,9 @@ Block synthesis and checks
      - missed by 4 ps, in the region sums
 
 Release 2.0 was synthesized again for this table, on four threads. Its
-release run recorded 89,833 cells.
+release run recorded 89,833 cells, and the flow's synthesis of release 2.1
+in its clean run 88,010. The checks below are those of the sign-off run in
+the clean ``make signoff`` of commit 2863219.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +261,7 @@ release run recorded 89,833 cells.
    * - Bench
      - 18 of 18 runs pass
    * - Coverage
-     - lines 98.6% (715 of 725), branches 98.3% (294 of 299)
+     - lines 98.9% (717 of 725), branches 98.7% (295 of 299)
    * - Mutants
      - 28 of 30 over all modules, 18 of 20 in control logic
    * - Reset from X
@@ -270,3 +272,193 @@ release run recorded 89,833 cells.
 Coverage falls from release 2.0's lines 99.4% and branches 99.3% because the
 bench's boundaries always arrive in order, so the three exchanges of the sort
 are never taken. The proof covers them for every input.
+
+Repair buffers by cause
+-----------------------
+
+``make area-report`` counts the buffers that layout repair added in the ECO
+layout with ``scripts/repair_buffers.py``. A hold buffer is counted by the
+pin that ends its chain, and a rebuffer by the net that caused it, the net of
+the first driver above it that is no repair buffer. The tables of both
+releases are in ``runs/area_tables.rst``. The causes below were found in the
+release 2.0 layout before a setting was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0
+     - Release 2.1
+     - Cause in release 2.0
+     - Change
+   * - Hold chains at a scan input
+     - 1,897
+     - 154
+     - The chains were stitched by place alone. Of the 1,682 chains that
+       shift-mode hold repair added, 1,622 joined two flops under different
+       clock gates, whose insertion delays differ by more than the hold
+       margin at FF.
+     - The chains run gate by gate, along the rows within each gate
+       (``scan_chains.tcl``).
+   * - Hold chains at NOR2 inputs
+     - 492
+     - 37
+     - All 492 start at a flop of ``store_counts`` and end at the NOR2 that
+       feeds a histogram macro's ``wd_in``. The macro clock passes its own
+       gate and comes later than the registers' clock, so the store data
+       needs delay at FF.
+     - ``store_counts`` is dropped. The 37 left start at ``staged_counts``,
+       which now carries the store record.
+   * - Hold chain ends at a macro pin directly
+     - 199 at ``wd_in``, 20 at other macro pins
+     - 195 at ``wd_in``, 19 at other macro pins
+     - the same late macro clock
+     - none
+   * - Hold chain ends at other gates and flop data pins
+     - 264
+     - 1,012
+     - mostly the gates in front of the macros' write data. In release 2.1,
+       201 of the 281 ends at AO32x1 inputs lie at the gate that drives a
+       snapshot macro's ``wd_in``.
+     - none
+   * - Hold buffer cells
+     - BUFx2 and BUFx4, 409.8 um2
+     - 1,223 HB delay cells and 570 buffers, 136.6 um2
+     - The flow's small-drive pattern barred the kit's HB delay cells.
+     - Hold repair frees the HB cells for itself alone
+       (``HOLD_DELAY_CELLS``).
+   * - Rebuffers on the ``scan_en`` tree
+     - 701
+     - 64
+     - The timing-driven placer kept the buffers of its own repair, which it
+       adds at 18% overflow before the cells have settled. They added 3.5% to
+       the cell area.
+     - The placer drops its buffers (``GPL_KEEP_OVERFLOW`` of 0), and the
+       repair after placement buffers again where it must.
+   * - Rebuffers on nets of ``u_stats`` registers
+     - 2,360
+     - 1,733
+     - high fanout of the bins and records into the sums and the store
+     - the smaller unit and the placer change
+   * - Rebuffers on synthesized gates and other registers
+     - 5,690
+     - 4,567
+     - long and loaded nets of the logic
+     - the placer change
+
+The chain rows count the pins that end a chain, and a chain can end at more
+than one pin. Release 2.0 had 2,833 hold chains, 260 of them five or six
+cells long, and release 2.1 has 1,273, none longer than four. The ends at
+other gates rose from 264 to 1,012 while the buffers fell. Release 2.1's
+repair pads more often at a gate input in front of a macro, where release
+2.0 padded once ahead of all the loads of a net, but no run was made to
+show why the repair chose so. No run separates the placer change from the
+smaller unit and the new chain order either, so a row that names more than
+one change gives their sum.
+
+Flow attempts
+-------------
+
+The flow changes were tried on release 2.0's RTL first, from synthesis or
+from the stage that they touch, and then on release 2.1's RTL. Each attempt
+was judged by ``signoff run`` with ``--only slack,electrical`` on its ECO
+layout. These attempts failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - Cause
+     - Fix
+   * - HB delay cells freed for the whole hold repair
+     - setup -33.2 ps at SS, ``cfg_data[8]`` to ``u_burst.main_word[8]``,
+       and a slew of 354 ps at a hold buffer's output (limit 320 ps)
+     - Hold repair also resized cells into HB cells, the port buffers of
+       ``cfg_data`` among them, and a weak HB cell was left driving a
+       long net.
+     - ``repair_hold`` puts every cell that it resized into an HB cell back
+       on its master, then repairs drive and hold again.
+   * - The ECO with the HB repair, the threshold step last
+     - setup -35.0 ps at SS, ``u_slice7.term_gradients[0][8]`` to
+       ``u_hub.slot_accumulate[0].used.stage7_sum[8]``
+     - ``restore_lvt`` put the cells of one path back to LVT in one batch.
+       Each had slack to spare alone, and together they missed.
+     - The ECO repairs setup again after ``restore_lvt``.
+
+With both fixes the flow passed slack and electrical on release 2.0's RTL
+with setup +5.1 ps, and on release 2.1's RTL with setup +6.5 ps.
+
+Spare cells
+-----------
+
+The flow adds 51 groups of spare cells after global placement
+(``flow/bmrx/spares.tcl``), on a 20 um grid over the standard-cell rows, each
+group moved at most 3 um to clear the taps. A group holds two INVx1, two
+NAND2x1, two NOR2x1, an AOI21x1, an AO22x1, a BUFx4 and two DFFHQNx1, with a
+TIEHIx1 and a TIELO of its own, all LVT. The gates and ties are fixed and
+dont_touch, and the flops are fixed only, since the clock tree builder stops
+on a dont_touch flop. The 51 groups hold 663 cells in 74.4 um2, 0.5% of the
+cell area. ``make check-spares`` passed on the ECO layout of the clean run,
+and ``make check-spares-test`` fails it on a removed group, on a spare flop
+made a scan flop and on one wired into a chain. ``doc/integration.rst``
+lists every spare and says how you use one.
+
+Placed cells, area and power
+----------------------------
+
+The tables of placed cells and cell area by unit and by kind are in
+``runs/area_tables.rst``, from the ECO layouts of the clean runs of both
+releases. The placed cells fell from 104,556 to 98,770 and the cell area from
+14,518 to 13,889 um2, the spares included. The statistics unit lost 4,297
+cells and 527 um2 in the layout, the repair buffers 5,682 cells and 499 um2.
+The clock tree grew by 120 cells and 15 um2.
+
+The power tables are in ``runs/power_tables_2_1.rst``, made by
+``make power-report`` from the sign-off runs of the two clean runs. The
+workload power rose by 0.10 mW to 80.72 mW. The repair buffers draw 0.81 mW
+less, and the clock tree 0.41 mW more, with 552 cells against 431. The
+statistics unit draws 0.03 mW more with 1,966 fewer cells in the power
+table's count. The SRAM power is unchanged at 37.58 mW, and the rest is
+43.14 mW against the goal of 47.0 mW. No run was made to find why the clock
+tree grew or why the smaller unit draws no less.
+
+Result
+------
+
+Release 2.1 meets both area goals and the three power goals in the clean
+``make signoff`` of commit 2863219 (``runs/release_2_1.rst``), and every
+other target of release 2.0 by the project's own checks, with routed
+utilization 67.9% against 68.5%. No target needed a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 2.0
+     - Release 2.1
+   * - Placed cells, spares included
+     - at most 100,000
+     - 104,556
+     - 98,770
+   * - Cell area, spares included (um2)
+     - at most 14,000
+     - 14,518
+     - 13,889
+   * - Workload power (mW)
+     - at most 85.0
+     - 80.62
+     - 80.72
+   * - SRAM power (mW)
+     - at most 38.0
+     - 37.58
+     - 37.58
+   * - The rest (mW)
+     - at most 47.0
+     - 43.04
+     - 43.14
+   * - Routed utilization
+     - at most 68.5%
+     - 69.8%
+     - 67.9%
