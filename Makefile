@@ -184,6 +184,7 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) reset-x-check
 	$(MAKE) skid-proof
+	$(MAKE) store-proof
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS_DIR)/eco.v
 	$(MAKE) lane-report
 	$(MAKE) handoff pin-table spare-table
@@ -236,6 +237,33 @@ skid-proof: formal/skid_entry.sby formal/skid_entry_check.sv formal/clock_gate_c
 	@mkdir -p $(PROOF_DIR)
 	yosys -q -l $(PROOF_DIR)/skid_cone.log -p "read_slang -G KERNEL_SPAN=3 formal/clock_gate_cell.sv $(PROOF_RTL) --top burst_ctrl; proc; flatten; opt_clean; select -assert-count 1 w:skid_valid; select -assert-none w:skid_valid %ci* t:\$$dlatch %i"
 	cd formal && sby -f -d ../$(PROOF_DIR)/skid_entry skid_entry.sby > ../$(PROOF_DIR)/skid_entry.log 2>&1; status=$$?; tail -3 ../$(PROOF_DIR)/skid_entry.log; exit $$status
+
+# Prove the burst controller's store window
+# The statistics unit holds the store record in staging from the swap S to
+# the store at S + 2 and keeps writes off it in S + 1. The proof shows that
+# the controller stores exactly at S + 2, lands nothing in S + 1 and starts
+# no burst on the held record, with every input free and the clock gates'
+# latches kept.
+.PHONY: store-proof store-proof-test
+store-proof: formal/store_window.sby formal/store_window_check.sv formal/store_window_top.v formal/clock_gate_cell.sv $(PROOF_RTL)
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f -d ../$(PROOF_DIR)/store_window store_window.sby > ../$(PROOF_DIR)/store_window.log 2>&1; status=$$?; tail -3 ../$(PROOF_DIR)/store_window.log; exit $$status
+
+# See the covers reached and the proof fail on a planted late store
+STORE_FAULT ?= formal/store_late.patch
+store_fault_dir = $(PROOF_DIR)/store_fault
+store-proof-test: formal/store_window.sby formal/store_window_cover.sby formal/store_window_check.sv formal/store_window_top.v formal/clock_gate_cell.sv $(PROOF_RTL) $(STORE_FAULT)
+	@mkdir -p $(PROOF_DIR)
+	cd formal && sby -f -d ../$(PROOF_DIR)/store_window_cover store_window_cover.sby > ../$(PROOF_DIR)/store_window_cover.log 2>&1; status=$$?; \
+		tail -1 ../$(PROOF_DIR)/store_window_cover.log; test $$status -eq 0 && grep -q "DONE (PASS" ../$(PROOF_DIR)/store_window_cover.log
+	rm -rf $(store_fault_dir) && mkdir -p $(store_fault_dir)/formal $(store_fault_dir)/rtl
+	cp formal/store_window.sby formal/store_window_check.sv formal/store_window_top.v formal/clock_gate_cell.sv $(store_fault_dir)/formal/
+	cp $(PROOF_RTL) $(store_fault_dir)/rtl/
+	patch --quiet --no-backup-if-mismatch -d $(store_fault_dir) -p1 < $(STORE_FAULT)
+	cd $(store_fault_dir)/formal && sby -f -d ../run store_window.sby > ../run.log 2>&1; status=$$?; tail -2 ../run.log; \
+		if [ $$status -ne 0 ] && grep -q "DONE (FAIL" ../run.log && grep -q "counterexample trace \[basecase\]" ../run.log; then \
+			echo "store-proof-test: the planted fault fails the proof with a trace from reset, as it must"; \
+		else echo "store-proof-test: the proof gave no counterexample to the planted fault (exit $$status)"; exit 1; fi
 
 # Synthesize one unit alone, whole and by part
 include tools/unit.mk

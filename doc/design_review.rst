@@ -429,7 +429,9 @@ the work. The runs are in the run record "Area recovery".
        the new next ONU in each of cycles S to S + 2, each followed by the
        ending ONU's next burst), and the planted fault
        ``tests/faults/store_in_staging.patch``, which opens the hold and
-       fails ``swap_clear``
+       fails ``swap_clear``. ``make store-proof`` proves the window that the
+       hold relies on in the burst controller, and ``make store-proof-test``
+       fails it on a planted late store.
    * - A3
      - Spare flops with a tied scan enable would be scan flops on no chain,
        which the chain trace fails, and the floorplan check would count them

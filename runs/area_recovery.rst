@@ -194,6 +194,23 @@ staging take the clear or write in S + 1, fails them in the sign-off's fault
 check at expected event 1,352 of ``swap_clear``, a word of ONU 7 with other
 reliabilities.
 
+The hold is safe only if the burst controller keeps to the window that the
+paragraphs above describe. ``make store-proof`` proves it on the burst
+controller alone with SymbiYosys, by k-induction over 48 solver steps, with
+every input free and the clock gates' latches kept, since four of the
+controller's five gated banks feed the signals. It shows that
+``record_store`` rises only two cycles after ``swap``, that
+``record_load`` never rises in the cycle after a swap, where the hold
+would drop the landing, and that a swap comes only after a landing or a
+write or clear of staging after that cycle. The covers of a swap and of a
+store are reached from reset, at steps 20 and 36. A planted fault
+(``formal/store_late.patch``) that lets the store wait while a
+configuration write is asked for fails the proof with a trace from reset
+(``make store-proof-test``), and the test fails on a patch that changes
+nothing. The proof ends at the controller's ports. That the staging gate of
+the statistics unit then keeps the record over S + 1 rests on its RTL, the
+cases above and the planted fault.
+
 Proof of the region sums
 ------------------------
 

@@ -38,6 +38,10 @@ step reset_x make reset-x-check
 # Prove the skid entry property of the burst controller
 step skid_proof make skid-proof
 
+# Prove the store window of the burst controller, and see the proof fail on a planted late store
+step store_proof make store-proof
+step store_proof_test make store-proof-test
+
 # Prove the level engine's region sums, and see the proof fail on a planted boundary
 step level_proof make level-proof
 step level_proof_test make level-proof-test
