@@ -123,22 +123,31 @@ check-cells: $(LAYOUT_DEF)
 
 # Spare groups on their grid, tied and open
 .PHONY: check-spares check-spares-test
-check-spares: $(LAYOUT_DEF) scripts/check_spares.py
-	python3 scripts/check_spares.py --def $(LAYOUT_DEF)
+# The dont_touch flags come from the layout's database, which is no
+# prerequisite, so that the check never starts a flow stage.
+SPARE_ATTRIBUTES = $(RESULTS_DIR)/$(LAYOUT)_spares.tsv
+spare_attributes = SPARE_DATABASE=$(RESULTS_DIR)/$(LAYOUT).odb SPARE_ATTRIBUTES=$(SPARE_ATTRIBUTES) \
+	$(call run_router,scripts/spare_attributes.tcl,$(RESULTS_DIR)/$(LAYOUT)_spares.log)
+check-spares: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attributes.tcl
+	$(spare_attributes)
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --attributes $(SPARE_ATTRIBUTES)
 
 # Bad inputs of the spare check, made from the layout's DEF
 # Each case gives a DEF, the exit status it must give and a line its output
 # must hold. Status 1 is a difference and 2 an unreadable file. The cases take
 # one group away, make its first flop a scan flop, wire that flop's D into a
-# chain, add a line that no DEF has, and drop the nets.
+# chain, add a line that no DEF has, and drop the nets. Three more take the
+# dont_touch flag off a gate, put it on a flop and add a line that the flags
+# file can't hold.
 SPARE_CHECK_DIR ?= build/checks/spares
 SPARE_TEST_GROUP ?= spare_2_1
-spare_case = python3 scripts/check_spares.py --def $(1) > $(SPARE_CHECK_DIR)/$(2).txt 2>&1; \
+spare_case = python3 scripts/check_spares.py --def $(1) --attributes $(if $(5),$(5),$(SPARE_ATTRIBUTES)) > $(SPARE_CHECK_DIR)/$(2).txt 2>&1; \
 	status=$$?; grep -E '^FAIL|ERROR|: (PASS|FAIL)$$' $(SPARE_CHECK_DIR)/$(2).txt; \
 	test $$status -eq $(3) || { echo "check-spares-test: $(2) gave status $$status, expected $(3)"; exit 1; }; \
 	grep -qF -- '$(4)' $(SPARE_CHECK_DIR)/$(2).txt || { echo "check-spares-test: $(2) lacks '$(4)'"; exit 1; }
-check-spares-test: $(LAYOUT_DEF) scripts/check_spares.py
+check-spares-test: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attributes.tcl
 	@mkdir -p $(SPARE_CHECK_DIR)
+	$(spare_attributes)
 	$(call spare_case,$(LAYOUT_DEF),good,0,check_spares: PASS)
 	awk -v group=$(SPARE_TEST_GROUP)_ -v cells=$(words $(SPARE_CELLS)) \
 		'$$1 == "COMPONENTS" && NF == 3 { print $$1, $$2 - cells, $$3; next } \
@@ -157,7 +166,15 @@ check-spares-test: $(LAYOUT_DEF) scripts/check_spares.py
 	$(call spare_case,$(SPARE_CHECK_DIR)/unparsed_line.def,unparsed_line,2,unparsed line in COMPONENTS)
 	sed -e '/^NETS /,/^END NETS/d' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/no_nets.def
 	$(call spare_case,$(SPARE_CHECK_DIR)/no_nets.def,no_nets,2,no NETS section)
-	@echo "check-spares-test: PASS, the check passed $(LAYOUT_DEF) and failed the removed group, the scan flop, the chained flop, the unparsed line and the missing nets"
+	sed -e 's/^\(cell\t$(SPARE_TEST_GROUP)_nand0\t[^\t]*\t\)1\t/\10\t/' $(SPARE_ATTRIBUTES) > $(SPARE_CHECK_DIR)/loose_gate.tsv
+	grep -qP '^cell\t$(SPARE_TEST_GROUP)_nand0\t[^\t]*\t0\t' $(SPARE_CHECK_DIR)/loose_gate.tsv
+	$(call spare_case,$(LAYOUT_DEF),loose_gate,1,$(SPARE_TEST_GROUP)_nand0 is not dont_touch,$(SPARE_CHECK_DIR)/loose_gate.tsv)
+	sed -e 's/^\(cell\t$(SPARE_TEST_GROUP)_flop0\t[^\t]*\t\)0\t/\11\t/' $(SPARE_ATTRIBUTES) > $(SPARE_CHECK_DIR)/held_flop.tsv
+	grep -qP '^cell\t$(SPARE_TEST_GROUP)_flop0\t[^\t]*\t1\t' $(SPARE_CHECK_DIR)/held_flop.tsv
+	$(call spare_case,$(LAYOUT_DEF),held_flop,1,$(SPARE_TEST_GROUP)_flop0 is a flop and dont_touch,$(SPARE_CHECK_DIR)/held_flop.tsv)
+	sed -e '2i spare cells follow' $(SPARE_ATTRIBUTES) > $(SPARE_CHECK_DIR)/unparsed_flag.tsv
+	$(call spare_case,$(LAYOUT_DEF),unparsed_flag,2,unparsed line,$(SPARE_CHECK_DIR)/unparsed_flag.tsv)
+	@echo "check-spares-test: PASS, the check passed $(LAYOUT_DEF) and failed the removed group, the scan flop, the chained flop, the unparsed line, the missing nets, the gate without dont_touch, the dont_touch flop and the unparsed flag line"
 
 checks: check-clocks check-cells
 

@@ -416,9 +416,13 @@ NAND2x1, two NOR2x1, an AOI21x1, an AO22x1, a BUFx4 and two DFFHQNx1, with a
 TIEHIx1 and a TIELO of its own, all LVT. The gates and ties are fixed and
 dont_touch, and the flops are fixed only, since the clock tree builder stops
 on a dont_touch flop. The 51 groups hold 663 cells in 74.4 um2, 0.5% of the
-cell area. ``make check-spares`` passed on the ECO layout of the clean run,
-and ``make check-spares-test`` fails it on a removed group, on a spare flop
-made a scan flop and on one wired into a chain. ``doc/integration.rst``
+cell area. ``make check-spares`` passed on the ECO layout of the clean run.
+It now also reads the dont_touch flags from the layout's database, which a
+DEF does not carry, and passed on the same ECO database with 561 gates and
+ties and 102 tie nets dont_touch and the 102 flops free. ``make
+check-spares-test`` fails it on a removed group, on a spare flop made a scan
+flop, on one wired into a chain, on a gate without dont_touch and on a
+dont_touch flop. ``doc/integration.rst``
 lists every spare and says how you use one.
 
 Placed cells, area and power

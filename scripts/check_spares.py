@@ -276,6 +276,62 @@ def expected_points(design, cells, plan, sites):
     return points
 
 
+def read_attributes(path):
+    """Read the dont_touch flags of the spare cells and tie nets from the database."""
+    header = "kind\tname\tmaster\tdont_touch\tstatus"
+    cells = {}
+    nets = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != header:
+        raise Unreadable(f"{path} does not begin with the header '{header}'")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in ("cell", "net") or fields[3] not in ("0", "1"):
+            raise Unreadable(f"{path}:{number}: unparsed line '{line[:80]}'")
+        kind, name, master, dont_touch, status = fields
+        table = cells if kind == "cell" else nets
+        if name in table:
+            raise Unreadable(f"{path}:{number}: {name} is listed twice")
+        table[name] = {"master": master, "dont_touch": dont_touch == "1", "status": status}
+    return cells, nets
+
+
+def check_attributes(groups, attributes):
+    """List what is wrong with the dont_touch flags: gates, ties and tie nets on, flops off."""
+    cells, nets = attributes
+    problems = []
+    seen = set()
+    counts = Counter()
+    for key, members in sorted(groups.items()):
+        for label, (name, component) in sorted(members.items()):
+            seen.add(name)
+            entry = cells.get(name)
+            if entry is None:
+                problems.append(f"{name} is not in the database")
+                continue
+            if entry["master"] != component["master"]:
+                problems.append(f"{name} is {entry['master']} in the database and {component['master']} in the DEF")
+            flop = label.startswith("flop")
+            if flop and entry["dont_touch"]:
+                problems.append(f"{name} is a flop and dont_touch, which stops the clock tree builder")
+            elif not flop and not entry["dont_touch"]:
+                problems.append(f"{name} is not dont_touch")
+            else:
+                counts["flop free" if flop else "gate held"] += 1
+        for level in ("high", "low"):
+            net = f"spare_{key[0]}_{key[1]}_{level}"
+            if net not in nets:
+                problems.append(f"tie net {net} is not in the database")
+            elif not nets[net]["dont_touch"]:
+                problems.append(f"tie net {net} is not dont_touch")
+            else:
+                counts["net held"] += 1
+    for name in sorted(set(cells) - seen)[:3]:
+        problems.append(f"{name} is in the database and not in a group of the DEF")
+    return problems, counts
+
+
 def spare_groups(design):
     """Sort the spare components into groups by their names."""
     groups = defaultdict(dict)
@@ -371,6 +427,8 @@ def check_group(key, members, point, plan, cells, design, units, site_width):
 def main():
     parser = argparse.ArgumentParser(description="Check the spare groups of a BMRX layout against their grid.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed, final or ECO DEF")
+    parser.add_argument("--attributes", required=True,
+                        help="dont_touch flags of the spares, from the database of the same layout")
     arguments = parser.parse_args()
     checker = Checker()
 
@@ -386,6 +444,7 @@ def main():
         units = design["units"]
         site_width = round(min(size[0] for size in sites.values()) * units)
         points = expected_points(design, cells, plan, sites)
+        attributes = read_attributes(arguments.attributes)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"check_spares: ERROR {error}", flush=True)
         sys.exit(2)
@@ -432,6 +491,14 @@ def main():
     checker.item("cell counts", good_counts,
                  ", ".join(f"{kinds[master]} {master}" for master in wanted)
                  + f"; {sum(kinds.values())} cells, {area:.1f} um2")
+
+    # Dont-touch flags from the database
+    problems, held = check_attributes(groups, attributes)
+    for problem in problems[:6]:
+        checker.item("dont_touch", False, problem)
+    checker.item("dont_touch flags", not problems,
+                 f"{held['gate held']} gates and ties and {held['net held']} tie nets dont_touch, "
+                 f"{held['flop free']} flops free" + (f"; {len(problems)} problems" if problems else ""))
 
     print(f"check_spares: {checker.passes} passed, {checker.failures} failed", flush=True)
     print(f"check_spares: {'PASS' if not checker.failures else 'FAIL'}", flush=True)
