@@ -9,11 +9,11 @@ import sys
 # Keep the source folder free of bytecode
 sys.dont_write_bytecode = True
 
-from bmrx_model import (BURST, CLEAR_ONU, EVENT_RESET, KIND_BARRIER, KIND_CUT, KIND_WORD, LANE_IGNORE, LANE_NUMBERS,
-                        NOP, PINNED_TIMINGS, PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM,
-                        SET_TIME, STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel,
-                        Snapshot, decay_count, lane_timings, pack_snapshot, sat, signed, simulate_lanes,
-                        symbol_error_rate, update_record)
+from bmrx_model import (BIN_COUNT, BURST, CLEAR_ONU, EVENT_RESET, GROUP_BINS, KIND_BARRIER, KIND_CUT, KIND_WORD,
+                        LANE_IGNORE, LANE_NUMBERS, NOP, PINNED_TIMINGS, PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT,
+                        RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET,
+                        WRITE_ONU, RECORD_RULES, BlockModel, Snapshot, decay_count, divide_toward_zero, lane_timings,
+                        pack_snapshot, sat, signed, simulate_lanes, symbol_error_rate, update_record)
 from channel import Channel, Receiver
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1062,13 +1062,39 @@ def case_swap_write():
                      configure)
 
 
+# Snapshot of the level_order case, with its means in descending order
+LEVEL_ONU = 50
+LEVEL_SNAPSHOT = snapshot_words([0, 0x4000, 0, 0, 0], [0, 0, 0, 0], (288, 96, -96, -288), 0, (-192, 0, 192))
+LEVEL_PREAMBLE = 64
+LEVEL_PREAMBLE_STEP = 4
+
+
+def case_level_order():
+    case = Case("level_order", 120, "a written snapshot whose level means descend, sorted by the first engine pass")
+    # Hold the kernel through the reversed targets
+    # Until the first pass's set applies at word 32, the targets follow the written means and so run against the
+    # decisions. At the reset step of 0 the kernel follows them, and the burst errs in 851 of its 1,512 symbols
+    # from word 32 on. A step of 4 keeps the kernel near the written one, and the burst makes no error.
+    case.start(950000, [(PREAMBLE_WORDS, LEVEL_PREAMBLE), (STEP_PREAMBLE, LEVEL_PREAMBLE_STEP)])
+    case.write_onu(case.word, LEVEL_ONU, LEVEL_SNAPSHOT)
+    case.idle(64)
+
+    # Run the engine on the descending means
+    # Passes run at words 16, 32 and 48. The first meets the boundaries in reverse order and takes all three
+    # exchanges, and its set applies from word 32 on, so the regions it sums reach the decisions and reliabilities
+    # of the rest of the burst.
+    case.burst(LEVEL_ONU, 200)
+    case.idle(32)
+    return case
+
+
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges,
          case_core_reset_ignore)
 
 # Cases that only a rule other than release 1.1's gives
 RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start,
-                                  case_swap_clear, case_swap_write, case_ignore_period)}
+                                  case_swap_clear, case_swap_write, case_ignore_period, case_level_order)}
 
 # Cases whose record rule the generator checks
 RECORD_CASES = (case_record_decay,)
@@ -1278,6 +1304,7 @@ class FaultVariant(BlockModel):
         self.stored_at = {}
         self.swap_events = 0
         self.swap_zeroing = False
+        self.exchanges = []
 
     # Slicer faults, each in one output of the word
     def slicer(self, y, burst):
@@ -1337,6 +1364,63 @@ class FaultVariant(BlockModel):
         self.sram[onu]["record"] = [0] * len(self.sram[onu]["record"])
         self.swap_zeroing = False
 
+    # Level engine regions from a sort that skips one exchange
+    # A bin joins every region whose one-hot term it meets, so with the boundaries out of order it may count in
+    # two regions or in none.
+    def level_engine(self, burst):
+        self.exchanges.append((burst.onu, sort_bins(boundary_bins(burst.means))[1]))
+        if not (self.fault or "").startswith("exchange "):
+            super().level_engine(burst)
+            return
+        means = burst.means
+        bins, _ = sort_bins(boundary_bins(means), int(self.fault.split()[1]))
+        weights = [0] * 4
+        sums = [0] * 4
+        level_counts = [0] * 4
+        for group in range(4):
+            for offset, live in enumerate(burst.groups[group]):
+                bin_number = GROUP_BINS * group + offset
+                above = [bin_number >= first for first in bins]
+                members = (not above[0], above[0] and not above[1], above[1] and not above[2], above[2])
+                weight = live + burst.old_counts[bin_number]
+                for region in (r for r, member in enumerate(members) if member):
+                    weights[region] += weight
+                    sums[region] += weight * (bin_number - 32)
+                    level_counts[region] += live
+
+        # New set, as the engine computes it
+        new_means = [means[i] if weights[i] == 0 else divide_toward_zero(sums[i] * 16, weights[i]) for i in range(4)]
+        offset = sum(new_means) >> 2
+        targets = [sat(m - offset, 10) for m in new_means]
+        burst.means = new_means
+        burst.offset = offset
+        burst.targets = targets
+        burst.thresholds = [(targets[i] + targets[i + 1]) >> 1 for i in range(3)]
+        burst.level_counts = level_counts
+        burst.passes += 1
+
+
+# Compare-and-exchange steps of the engine's boundary sort, on positions low, middle and high
+SORT_EXCHANGES = ((0, 1), (1, 2), (0, 1))
+SORT_EXCHANGES_TAKEN = (1, 2, 3)
+
+
+def boundary_bins(means):
+    """The first bin at or above each boundary, in the order of the means."""
+    boundaries = [(means[i - 1] + means[i]) >> 1 for i in (1, 2, 3)]
+    return [sum(16 * (b - 32) < boundary for b in range(BIN_COUNT)) for boundary in boundaries]
+
+
+def sort_bins(bins, skipped=None):
+    """The bins after the sort, with one step skipped, and the steps that exchanged."""
+    bins = list(bins)
+    taken = []
+    for step, (low, high) in enumerate(SORT_EXCHANGES, start=1):
+        if step != skipped and bins[low] > bins[high]:
+            bins[low], bins[high] = bins[high], bins[low]
+            taken.append(step)
+    return bins, tuple(taken)
+
 
 # Faults that each case must show, with the logic that they stand for
 CASE_FAULTS = {
@@ -1349,6 +1433,7 @@ CASE_FAULTS = {
                          f"{SWAP_NEXT_ONU} before its store") for n in range(1, SWAP_OFFSETS + 1)),
     "swap_write": tuple((f"staging {n}", f"a record of ONU {SWAP_STORED_ONU} zeroed by write {n} of ONU "
                          f"{SWAP_NEXT_ONU} before its store") for n in range(1, SWAP_OFFSETS + 1)),
+    "level_order": tuple((f"exchange {n}", f"a boundary sort that skips exchange {n}") for n in (1, 2, 3)),
 }
 
 
@@ -1378,6 +1463,23 @@ def check_faults(case_function, rule, expected):
         first = next(index for index, (line, other) in enumerate(zip(expected, stream)) if line != other)
         shown.append(f"{fault} from line {first}")
     return f"checked {name}: {', '.join(shown)}"
+
+
+# Check of the exchanges that the level_order case takes
+
+def check_exchanges(case_function, rule, expected):
+    """Some engine pass of the case's ONU takes all three exchanges of the boundary sort."""
+    name = case_function.__name__[len("case_"):]
+    case = case_function()
+    case.finish()
+    model = FaultVariant(record_rule=rule)
+    if model.run(case.lane_values, case.event_values, case.notes) != expected:
+        raise ValueError(f"{name}: the watched model gives another stream")
+    passes = [taken for onu, taken in model.exchanges if onu == LEVEL_ONU]
+    if SORT_EXCHANGES_TAKEN not in passes:
+        raise ValueError(f"{name}: no engine pass of ONU {LEVEL_ONU} takes all three exchanges")
+    return (f"checked {name}: pass {passes.index(SORT_EXCHANGES_TAKEN) + 1} of ONU {LEVEL_ONU} takes all three "
+            f"exchanges, {len(passes)} passes in all")
 
 
 # Check of the core reset's clear of every lane's write side
@@ -1476,6 +1578,8 @@ def main(arguments=None):
         check_margins(case, model)
         if case_function in RECORD_CASES:
             print(check_record_rule(case_function, options.rule, model, expected), flush=True)
+        if case_function is case_level_order:
+            print(check_exchanges(case_function, options.rule, expected), flush=True)
         if case_function.__name__[len("case_"):] in CASE_FAULTS:
             print(check_faults(case_function, options.rule, expected), flush=True)
         if case_function is case_core_reset_ignore:

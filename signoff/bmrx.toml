@@ -114,3 +114,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ignore_long.patch"
 fails = "bench"
+
+# A boundary sort of the level engine without its first exchange
+[[fault]]
+patch = "tests/faults/sort_exchange.patch"
+fails = "bench"
