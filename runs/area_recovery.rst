@@ -288,7 +288,10 @@ the clean ``make signoff`` of commit 2863219.
 
 Coverage falls from release 2.0's lines 99.4% and branches 99.3% because the
 bench's boundaries always arrive in order, so the three exchanges of the sort
-are never taken. The proof covers them for every input.
+are never taken. The proof covers them for every input. A later case,
+``level_order``, writes the means in descending order and takes all three
+exchanges. In the sign-off run of commit fc33709 on the same layout,
+coverage is 99.7% of lines and 99.7% of branches (``runs/release_2_1.rst``).
 
 Repair buffers by cause
 -----------------------

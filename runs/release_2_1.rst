@@ -150,3 +150,54 @@ and an empty ``build/``, on seven cores while DRC seeds ran on the others.
 All 17 steps of ``make ci`` passed, and it ended with exit 0 after 1,086 s.
 Commit 59018d9 adds the power tables of release 2.1 to commit 2863219, and
 changes no source that CI reads.
+
+Sign-off at commit fc33709
+--------------------------
+
+Commit fc33709 adds the ``level_order`` case, with its planted fault, and
+the store window proof, and changes no source of the layout. ``signoff run
+signoff/bmrx.toml -D layout=eco`` ran at that commit on the same ECO layout
+(SHA-256 ``a221b28605b3``), on seven cores beside the DRC seeds, and gave
+SIGNOFF PASS. Coverage rose to 723 of 725 lines (99.7%) and 298 of 299
+branches (99.7%), and the fault check failed the bench on all seven planted
+faults. The mutants stayed at 28 of 30 and 18 of 20, and every figure that
+the record check compares was unchanged.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  crossings    6 of 6 items passed, 219 s
+   PASS  lvs          7 of 7 items passed, 240 s
+   PASS  equiv        6 of 6 items passed, 276 s
+   PASS  macros       7 of 7 items passed, 676 s
+   PASS  bench        18 of 18 items passed, 906 s
+   PASS  power        6 of 6 items passed, 920 s
+   PASS  electrical   13 of 13 items passed, 934 s
+   PASS  parasitics   3 of 3 items passed, 939 s
+   PASS  slack        36 of 36 items passed, 940 s
+   PASS  corners      11 of 11 items passed, 941 s
+   PASS  coverage     3 of 3 items passed, 969 s
+   PASS  rtl          7 of 7 items passed, 1228 s
+   PASS  ir           2 of 2 items passed, 1255 s
+   PASS  routing      5 of 5 items passed, 1409 s
+   PASS  exceptions   3 of 3 items passed, 1441 s
+   PASS  constrained  19 of 19 items passed, 1441 s
+   PASS  clocks       28 of 28 items passed, 1441 s
+   PASS  sdc          25 of 25 items passed, 1441 s
+   PASS  gatesim      24 of 24 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 1922 s
+   PASS  mutants      2 of 2 items passed, 2072 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 160 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bmrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
