@@ -252,3 +252,23 @@ paths and the causes.
      - 0
      - 13,889
      - ``release_2_1.rst``, ``area_recovery.rst``
+   * - release 2.1 layout at commit fc33709, with the ``level_order`` case
+       and its planted fault
+     - whole sign-off
+     - +6.5
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0
+     - 13,889
+     - ``release_2_1.rst``
+   * - release 2.1 layout, DRC seeds 1 to 219 over the SRAM pin-edge
+       windows
+     - sign-off DRC alone, 30 whole decks
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 13,889
+     - ``sram_pin_access.rst``

@@ -151,6 +151,11 @@ All 17 steps of ``make ci`` passed, and it ended with exit 0 after 1,086 s.
 Commit 59018d9 adds the power tables of release 2.1 to commit 2863219, and
 changes no source that CI reads.
 
+``.ci/run`` ran again in a fresh clone of commit e6b7458, which adds the
+store window proof and its test as CI steps, the ``level_order`` case and
+the spare check's dont_touch flags. All 19 steps passed, and it ended with
+exit 0 after 1,350 s on seven cores while DRC seeds ran on the others.
+
 Sign-off at commit fc33709
 --------------------------
 

@@ -413,3 +413,163 @@ them, while the least drawn of the other 38 came up in 3 of those seeds. The
 draw seems to give those two windows almost no weight, so more seeds are not
 a practical way to judge them. The diagnostic above covers them from the DEF
 only.
+
+DRC seeds on the release 2.1 layout
+-----------------------------------
+
+The same method ran on the ECO layout of release 2.1, whose DEF (SHA-256
+``a221b28605b3``) is byte for byte the one that the clean ``make signoff`` of
+commit 2863219 built and signed. ``signoff run signoff/bmrx.toml -D
+layout=eco --only drc --seed N -j 2`` ran with the seeds 1 to 219, so that
+with seed 0, the draw of the clean run's own sign-off, the layout saw as many
+seeds as release 1.1's did. The deck draws its windows by the wires in them,
+so the same seed draws nearly, but not quite, the same windows on the two
+layouts. A run whose draw held no pin-edge window that was not judged
+already, or drawn by a run still going, was stopped before the deck ran.
+That happened to 189 of the 219 seeds. Seeds 22 and 24, which an earlier
+attempt had stopped during the deck, ran again in full. The stopping rule
+did not count seed 0's window, so seed 104 ran the deck for (15, 13), which
+seed 0 had judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Markers beyond a stock block
+     - Pin-edge windows drawn (column, row)
+   * - 0
+     - pass
+     - 0
+     - (15, 13), ``u_hist6`` and ``u_hist7`` (new)
+   * - 1
+     - pass
+     - 0
+     - (20, 6), ``u_snap2`` (new)
+   * - 3
+     - pass
+     - 0
+     - (11, 11), ``u_hist4`` and ``u_hist5`` (new); (21, 6), ``u_snap3`` (new)
+   * - 4
+     - pass
+     - 0
+     - (11, 14), ``u_hist4`` and ``u_hist5`` (new)
+   * - 5
+     - pass
+     - 0
+     - (11, 11), ``u_hist4`` and ``u_hist5``; (15, 11), ``u_hist6`` and ``u_hist7`` (new)
+   * - 6
+     - pass
+     - 0
+     - (21, 13), ``u_snap1`` (new)
+   * - 8
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3`` (new); (20, 11), ``u_snap0`` (new)
+   * - 9
+     - pass
+     - 0
+     - (3, 11), ``u_hist0`` and ``u_hist1`` (new)
+   * - 11
+     - pass
+     - 0
+     - (3, 11), ``u_hist0`` and ``u_hist1``; (15, 12), ``u_hist6`` and ``u_hist7`` (new); (15, 14), ``u_hist6`` and ``u_hist7`` (new); (21, 6), ``u_snap3``; (21, 11), ``u_snap1`` (new)
+   * - 12
+     - pass
+     - 0
+     - (7, 13), ``u_hist2`` and ``u_hist3`` (new); (20, 11), ``u_snap0``
+   * - 14
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (20, 11), ``u_snap0``; (21, 8), ``u_snap3`` (new); (21, 11), ``u_snap1``
+   * - 15
+     - pass
+     - 0
+     - (11, 12), ``u_hist4`` and ``u_hist5`` (new)
+   * - 18
+     - pass
+     - 0
+     - (3, 14), ``u_hist0`` and ``u_hist1`` (new); (20, 11), ``u_snap0``
+   * - 19
+     - pass
+     - 0
+     - (21, 7), ``u_snap3`` (new)
+   * - 20
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (7, 15), ``u_hist2`` and ``u_hist3`` (new)
+   * - 22
+     - pass
+     - 0
+     - (3, 11), ``u_hist0`` and ``u_hist1``; (15, 15), ``u_hist6`` and ``u_hist7`` (new); (20, 14), ``u_snap0`` (new); (21, 7), ``u_snap3``
+   * - 24
+     - pass
+     - 0
+     - (3, 12), ``u_hist0`` and ``u_hist1`` (new); (20, 11), ``u_snap0``
+   * - 26
+     - pass
+     - 0
+     - (11, 13), ``u_hist4`` and ``u_hist5`` (new)
+   * - 27
+     - pass
+     - 0
+     - (11, 11), ``u_hist4`` and ``u_hist5``; (15, 14), ``u_hist6`` and ``u_hist7``; (21, 14), ``u_snap1`` (new)
+   * - 40
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (15, 11), ``u_hist6`` and ``u_hist7``; (20, 13), ``u_snap0`` (new)
+   * - 42
+     - pass
+     - 0
+     - (15, 12), ``u_hist6`` and ``u_hist7``; (20, 12), ``u_snap0`` (new)
+   * - 45
+     - pass
+     - 0
+     - (3, 15), ``u_hist0`` and ``u_hist1`` (new); (7, 11), ``u_hist2`` and ``u_hist3``; (11, 12), ``u_hist4`` and ``u_hist5``; (20, 15), ``u_snap0`` (new)
+   * - 46
+     - pass
+     - 0
+     - (11, 15), ``u_hist4`` and ``u_hist5`` (new); (15, 14), ``u_hist6`` and ``u_hist7``
+   * - 52
+     - pass
+     - 0
+     - (7, 12), ``u_hist2`` and ``u_hist3`` (new); (11, 11), ``u_hist4`` and ``u_hist5``; (21, 11), ``u_snap1``
+   * - 91
+     - pass
+     - 0
+     - (21, 9), ``u_snap3`` (new)
+   * - 92
+     - pass
+     - 0
+     - (3, 13), ``u_hist0`` and ``u_hist1`` (new); (7, 11), ``u_hist2`` and ``u_hist3``; (11, 11), ``u_hist4`` and ``u_hist5``
+   * - 104
+     - pass
+     - 0
+     - (11, 11), ``u_hist4`` and ``u_hist5``; (15, 13), ``u_hist6`` and ``u_hist7``
+   * - 124
+     - pass
+     - 0
+     - (7, 14), ``u_hist2`` and ``u_hist3`` (new); (20, 14), ``u_snap0``
+   * - 139
+     - pass
+     - 0
+     - (11, 11), ``u_hist4`` and ``u_hist5``; (20, 7), ``u_snap2`` (new); (20, 11), ``u_snap0``
+   * - 171
+     - pass
+     - 0
+     - (7, 11), ``u_hist2`` and ``u_hist3``; (15, 14), ``u_hist6`` and ``u_hist7``; (20, 9), ``u_snap2`` (new); (20, 15), ``u_snap0``
+   * - 203
+     - pass
+     - 0
+     - (11, 13), ``u_hist4`` and ``u_hist5``; (20, 8), ``u_snap2`` (new); (21, 11), ``u_snap1``
+
+After seeds 0 to 219 the deck has judged 36 of the 40 pin-edge windows of
+release 2.1, all without a marker beyond a stock block, and at least one
+window on every macro's edge. No draw of the 219 seeds took the four left,
+(20, 10) of ``u_snap2``, (21, 10) of ``u_snap3``, and (21, 12) and (21, 15)
+of ``u_snap1``. Release 1.1's layout reached the same 36 with seeds 0 to
+219, and its seeds 244 and 312 judged (21, 12) and (21, 15). The
+diagnostic ``scripts/sram_pin_gaps.py`` read the release 2.1 DEF and found
+"0 gaps under 40 nm at the stripe ends, 0 pins narrower than 44 nm", which
+covers the four windows from the DEF only (``runs/release_2_1.rst``).
+
