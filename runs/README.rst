@@ -262,9 +262,9 @@ paths and the causes.
      - 0
      - 13,889
      - ``release_2_1.rst``
-   * - release 2.1 layout, DRC seeds 1 to 219 over the SRAM pin-edge
+   * - release 2.1 layout, DRC seeds 1 to 318 over the SRAM pin-edge
        windows
-     - sign-off DRC alone, 30 whole decks
+     - sign-off DRC alone, 32 whole decks
      - not timed
      - not timed
      - not timed

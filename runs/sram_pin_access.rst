@@ -562,14 +562,27 @@ seed 0 had judged.
      - pass
      - 0
      - (11, 13), ``u_hist4`` and ``u_hist5``; (20, 8), ``u_snap2`` (new); (21, 11), ``u_snap1``
+   * - 244
+     - pass
+     - 0
+     - (15, 11), ``u_hist6`` and ``u_hist7``; (20, 6), ``u_snap2``; (20, 11), ``u_snap0``; (21, 12), ``u_snap1`` (new)
+   * - 312
+     - pass
+     - 0
+     - (20, 6), ``u_snap2``; (21, 15), ``u_snap1`` (new)
 
-After seeds 0 to 219 the deck has judged 36 of the 40 pin-edge windows of
-release 2.1, all without a marker beyond a stock block, and at least one
-window on every macro's edge. No draw of the 219 seeds took the four left,
-(20, 10) of ``u_snap2``, (21, 10) of ``u_snap3``, and (21, 12) and (21, 15)
-of ``u_snap1``. Release 1.1's layout reached the same 36 with seeds 0 to
-219, and its seeds 244 and 312 judged (21, 12) and (21, 15). The
-diagnostic ``scripts/sram_pin_gaps.py`` read the release 2.1 DEF and found
-"0 gaps under 40 nm at the stripe ends, 0 pins narrower than 44 nm", which
-covers the four windows from the DEF only (``runs/release_2_1.rst``).
+After seeds 0 to 219 the deck had judged 36 of the 40 pin-edge windows of
+release 2.1, as many as on release 1.1's layout with the same seeds. The
+same method then ran with the seeds 220 to 318, of which 97 were stopped
+before the deck, and seeds 244 and 312 ran the whole deck and passed. They
+are the last two rows of the table. The deck has now judged 38 of the 40
+pin-edge windows of release 2.1, all without a marker beyond a stock block,
+and at least one window on every macro's edge. The runs of seeds 319 to 324
+were stopped before their draw was read, and their folders removed.
 
+The two windows left are the ones that release 1.1's 887 seeds never drew,
+(20, 10) of ``u_snap2`` and (21, 10) of ``u_snap3``, at the upper ends of
+the snapshot macros. No draw of the 319 seeds on release 2.1 took either.
+The diagnostic ``scripts/sram_pin_gaps.py`` read the release 2.1 DEF and
+found "0 gaps under 40 nm at the stripe ends, 0 pins narrower than 44 nm",
+which covers the two windows from the DEF only (``runs/release_2_1.rst``).
