@@ -301,3 +301,6 @@ include flow/bmrx/handoff.mk
 
 # Power tables before and after a change
 include flow/bmrx/power.mk
+
+# Release 2.2, the parameter TRACK_HOLD as a metal-only change on release 2.1
+include eco/track_hold/source.mk
