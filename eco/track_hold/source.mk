@@ -21,3 +21,37 @@ $(TRACK_HOLD_DIR)/design.json: $(TRACK_HOLD_INPUTS)
 		patch -p1 --batch --forward --no-backup-if-mismatch -d $(TRACK_HOLD_SOURCE) -i $(CURDIR)/$$patch || exit 1; \
 	done
 	python3 scripts/track_hold_design.py --source $(TRACK_HOLD_SOURCE) --output $@
+
+# The plan and the ECO on release 2.1's routed ECO database
+# The plan's tables of used spares and changed pins are committed with it.
+TRACK_HOLD_START = $(RESULTS_DIR)/eco
+TRACK_HOLD_SPARES = eco/track_hold/spares.tsv
+TRACK_HOLD_PINS = eco/track_hold/pins.tsv
+.PHONY: track-hold track-hold-plan
+track-hold: $(TRACK_HOLD_DIR)/track_hold.gds
+track-hold-plan: $(TRACK_HOLD_DIR)/edits.tcl
+$(TRACK_HOLD_DIR)/edits.tcl: $(TRACK_HOLD_START).def $(TRACK_HOLD_START).v $(RESULTS_DIR)/eco_clocks_slow.tsv scripts/track_hold_plan.py
+	@mkdir -p $(TRACK_HOLD_DIR)
+	python3 scripts/track_hold_plan.py --netlist $(TRACK_HOLD_START).v --def $(TRACK_HOLD_START).def \
+		--lef $(SC_LEF) --liberty $(SLOW_LIB_FILES) --clocks $(RESULTS_DIR)/eco_clocks_slow.tsv \
+		--edits $@.partial --spares $(TRACK_HOLD_DIR)/spares.tsv --pins $(TRACK_HOLD_DIR)/pins.tsv
+	cmp $(TRACK_HOLD_DIR)/spares.tsv $(TRACK_HOLD_SPARES) && cmp $(TRACK_HOLD_DIR)/pins.tsv $(TRACK_HOLD_PINS) \
+		|| { echo "track-hold-plan: the plan differs from the committed tables; run make track-hold-tables"; exit 1; }
+	mv $@.partial $@
+.PHONY: track-hold-tables
+track-hold-tables:
+	python3 scripts/track_hold_plan.py --netlist $(TRACK_HOLD_START).v --def $(TRACK_HOLD_START).def \
+		--lef $(SC_LEF) --liberty $(SLOW_LIB_FILES) --clocks $(RESULTS_DIR)/eco_clocks_slow.tsv \
+		--edits $(TRACK_HOLD_DIR)/edits.tcl --spares $(TRACK_HOLD_SPARES) --pins $(TRACK_HOLD_PINS)
+
+# The macro's LEF goes along, so that checks may take this folder as their results.
+$(TRACK_HOLD_DIR)/track_hold.odb: $(TRACK_HOLD_DIR)/edits.tcl $(TRACK_HOLD_START).odb flow/bmrx/track_hold.tcl flow/lib/stage.tcl
+	cp $(MACRO_LEF) $(TRACK_HOLD_DIR)/
+	RESULTS_DIR=$(TRACK_HOLD_DIR) TRACK_HOLD_START=$(TRACK_HOLD_START).odb TRACK_HOLD_EDITS=$< TRACK_HOLD_PINS=$(TRACK_HOLD_PINS) \
+		$(call run_router,flow/bmrx/track_hold.tcl,$(TRACK_HOLD_DIR)/track_hold.log)
+$(TRACK_HOLD_DIR)/track_hold.gds: $(TRACK_HOLD_DIR)/track_hold.odb flow/bmrx/gds.py
+	RESULTS_DIR=$(TRACK_HOLD_DIR) GDS_STEM=track_hold klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(TRACK_HOLD_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Synthesis of the patched RTL, for the sign-off's equivalence with the layout
+$(TRACK_HOLD_DIR)/synth.v: $(TRACK_HOLD_DIR)/design.json tools/synth.tcl $(SDC_FILE) constraints/bmrx_common.sdc flow/bmrx/config.mk
+	RESULTS_DIR=$(TRACK_HOLD_DIR) RTL_FILES="$(TRACK_HOLD_RTL)" $(run_synthesis) 2>&1 | tee $(TRACK_HOLD_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
