@@ -14,6 +14,12 @@ export QT_QPA_PLATFORM = offscreen
 # The layout that checks and pictures read: final, or eco after the timing ECO
 LAYOUT ?= final
 
+# Spares that a metal-only fix used and the nets that it made or changed,
+# from the tables that its ECO stage writes. Both stay empty on a layout that
+# uses no spare.
+SPARE_USED ?=
+SPARE_NETS ?=
+
 .PHONY: area-report area-tables synth floorplan grid place image check-floorplan early clock global_route route finish gds eco checks check-clocks check-cells signoff signoff-run signoff-slack clean
 
 synth: $(RESULTS_DIR)/synth.v
@@ -77,9 +83,11 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/bmrx/gds.py
 	klayout -zz -r flow/bmrx/gds.py 2>&1 | tee $(RESULTS_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the signed layout, reduced for the README
-$(IMAGE): $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py
+# With SPARE_USED and SPARE_NETS set, the picture marks the used spares and the new and changed nets.
+$(IMAGE): $(RESULTS_DIR)/$(LAYOUT).def flow/bmrx/image.py $(SPARE_USED) $(SPARE_NETS)
 	@mkdir -p $(dir $(IMAGE))
-	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png klayout -zz -r flow/bmrx/image.py
+	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT).def IMAGE_FILE=$(RESULTS_DIR)/layout.png $(if $(SPARE_USED),IMAGE_USED_SPARES=$(SPARE_USED)) \
+		$(if $(SPARE_NETS),IMAGE_CHANGED_NETS=$(SPARE_NETS)) klayout -zz -r flow/bmrx/image.py
 	convert $(RESULTS_DIR)/layout.png -resize 800x -colors 96 -strip -define png:exclude-chunks=date,time $@
 
 # Floorplan and scan targets on the placed layout
@@ -121,16 +129,17 @@ area-tables: $(AREA_BEFORE)/eco_area.tsv $(AREA_BEFORE)/eco_repair.tsv $(RESULTS
 check-cells: $(LAYOUT_DEF)
 	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
 
-# Spare groups on their grid, tied and open
+# Spare groups on their grid, tied and open, but for the used spares
+spare_used = $(if $(SPARE_USED),--used $(SPARE_USED))
 .PHONY: check-spares check-spares-test
 # The dont_touch flags come from the layout's database, which is no
 # prerequisite, so that the check never starts a flow stage.
 SPARE_ATTRIBUTES = $(RESULTS_DIR)/$(LAYOUT)_spares.tsv
 spare_attributes = SPARE_DATABASE=$(RESULTS_DIR)/$(LAYOUT).odb SPARE_ATTRIBUTES=$(SPARE_ATTRIBUTES) \
 	$(call run_router,scripts/spare_attributes.tcl,$(RESULTS_DIR)/$(LAYOUT)_spares.log)
-check-spares: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attributes.tcl
+check-spares: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attributes.tcl $(SPARE_USED)
 	$(spare_attributes)
-	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --attributes $(SPARE_ATTRIBUTES)
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --attributes $(SPARE_ATTRIBUTES) $(spare_used)
 
 # Bad inputs of the spare check, made from the layout's DEF
 # Each case gives a DEF, the exit status it must give and a line its output
@@ -138,10 +147,17 @@ check-spares: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attributes.tcl
 # one group away, make its first flop a scan flop, wire that flop's D into a
 # chain, add a line that no DEF has, and drop the nets. Three more take the
 # dont_touch flag off a gate, put it on a flop and add a line that the flags
-# file can't hold.
+# file can't hold. The last cases pass a list of used spares. The first of
+# them puts the group's first NAND between a scan net and the first flop's SI,
+# which passes when the list holds that NAND. The group's first NOR moved from
+# its tie onto a logic net and left off the list, the NAND listed on the
+# layout as it is, a listed master that differs, a listed name that is no
+# spare and a line without all four columns fail.
 SPARE_CHECK_DIR ?= build/checks/spares
 SPARE_TEST_GROUP ?= spare_2_1
-spare_case = python3 scripts/check_spares.py --def $(1) --attributes $(if $(5),$(5),$(SPARE_ATTRIBUTES)) > $(SPARE_CHECK_DIR)/$(2).txt 2>&1; \
+spare_test_nand = $(SPARE_TEST_GROUP)_nand0
+spare_test_list = printf '\# test list\ninstance\tmaster\tgroup\tfunction\n%b\n' $(1) > $(SPARE_CHECK_DIR)/$(2)
+spare_case = python3 scripts/check_spares.py --def $(1) --attributes $(if $(5),$(5),$(SPARE_ATTRIBUTES)) $(if $(6),--used $(6)) > $(SPARE_CHECK_DIR)/$(2).txt 2>&1; \
 	status=$$?; grep -E '^FAIL|ERROR|: (PASS|FAIL)$$' $(SPARE_CHECK_DIR)/$(2).txt; \
 	test $$status -eq $(3) || { echo "check-spares-test: $(2) gave status $$status, expected $(3)"; exit 1; }; \
 	grep -qF -- '$(4)' $(SPARE_CHECK_DIR)/$(2).txt || { echo "check-spares-test: $(2) lacks '$(4)'"; exit 1; }
@@ -174,7 +190,27 @@ check-spares-test: $(LAYOUT_DEF) scripts/check_spares.py scripts/spare_attribute
 	$(call spare_case,$(LAYOUT_DEF),held_flop,1,$(SPARE_TEST_GROUP)_flop0 is a flop and dont_touch,$(SPARE_CHECK_DIR)/held_flop.tsv)
 	sed -e '2i spare cells follow' $(SPARE_ATTRIBUTES) > $(SPARE_CHECK_DIR)/unparsed_flag.tsv
 	$(call spare_case,$(LAYOUT_DEF),unparsed_flag,2,unparsed line,$(SPARE_CHECK_DIR)/unparsed_flag.tsv)
-	@echo "check-spares-test: PASS, the check passed $(LAYOUT_DEF) and failed the removed group, the scan flop, the chained flop, the unparsed line, the missing nets, the gate without dont_touch, the dont_touch flop and the unparsed flag line"
+	awk -v spare=$(spare_test_nand) -v tie=$(SPARE_TEST_GROUP)_high \
+		'$$1 == "NETS" && NF == 3 { print $$1, $$2 + 1, $$3; next } \
+		$$1 == "-" { net = $$2 } \
+		net == tie && sub(" [(] " spare " A [)]", "") { cut++ } \
+		!moved && net != tie && match($$0, /[(] [^ ]+ SI [)]/) { load = substr($$0, RSTART, RLENGTH); \
+			$$0 = substr($$0, 1, RSTART - 1) "( " spare " A )" substr($$0, RSTART + RLENGTH); moved = 1 } \
+		$$1 == "END" && $$2 == "NETS" { print "    - " spare "_test ( " spare " Y ) " load " + USE SIGNAL ;" } \
+		{ print } END { exit !(cut == 1 && moved == 1) }' $(LAYOUT_DEF) > $(SPARE_CHECK_DIR)/used_nand.def
+	$(call spare_test_list,'$(spare_test_nand)\tNAND2x1$(SPARE_THRESHOLD)\t$(SPARE_TEST_GROUP)\tinverts a scan net',used_nand.tsv)
+	$(call spare_case,$(SPARE_CHECK_DIR)/used_nand.def,used_nand,0,check_spares: PASS,,$(SPARE_CHECK_DIR)/used_nand.tsv)
+	sed -e 's/ ( $(SPARE_TEST_GROUP)_nor0 A )//' -e '0,/ SI ) /s// SI ) ( $(SPARE_TEST_GROUP)_nor0 A ) /' $(SPARE_CHECK_DIR)/used_nand.def > $(SPARE_CHECK_DIR)/unlisted_nor.def
+	test $$(grep -c -- '( $(SPARE_TEST_GROUP)_nor0 A )' $(SPARE_CHECK_DIR)/unlisted_nor.def) -eq 1
+	$(call spare_case,$(SPARE_CHECK_DIR)/unlisted_nor.def,unlisted_nor,1,$(SPARE_TEST_GROUP)_nor0 is connected and not in the used list,,$(SPARE_CHECK_DIR)/used_nand.tsv)
+	$(call spare_case,$(LAYOUT_DEF),tied_nand,1,$(spare_test_nand) is listed as used but still tied and open,,$(SPARE_CHECK_DIR)/used_nand.tsv)
+	sed -e 's/\tNAND2x1_/\tNAND2x2_/' $(SPARE_CHECK_DIR)/used_nand.tsv > $(SPARE_CHECK_DIR)/wrong_master.tsv
+	$(call spare_case,$(SPARE_CHECK_DIR)/used_nand.def,wrong_master,1,$(spare_test_nand) is listed as NAND2x2,,$(SPARE_CHECK_DIR)/wrong_master.tsv)
+	sed -e 's/^$(spare_test_nand)\t/$(SPARE_TEST_GROUP)_nand9\t/' $(SPARE_CHECK_DIR)/used_nand.tsv > $(SPARE_CHECK_DIR)/no_spare.tsv
+	$(call spare_case,$(SPARE_CHECK_DIR)/used_nand.def,no_spare,1,$(SPARE_TEST_GROUP)_nand9 is no spare,,$(SPARE_CHECK_DIR)/no_spare.tsv)
+	sed -e 's/\tinverts a scan net$$//' $(SPARE_CHECK_DIR)/used_nand.tsv > $(SPARE_CHECK_DIR)/short_list.tsv
+	$(call spare_case,$(SPARE_CHECK_DIR)/used_nand.def,short_list,2,unparsed line,,$(SPARE_CHECK_DIR)/short_list.tsv)
+	@echo "check-spares-test: PASS, the check passed $(LAYOUT_DEF) and failed the removed group, the scan flop, the chained flop, the unparsed line, the missing nets, the gate without dont_touch, the dont_touch flop and the unparsed flag line; with a used list it passed the listed NAND and failed the unlisted NOR, the NAND still tied, the wrong master, the name that is no spare and the short line"
 
 checks: check-clocks check-cells
 
@@ -231,7 +267,7 @@ SCAN_EXPECTED ?= $(SCAN_DIR)/chains.args
 $(SCAN_DIR)/place.v:
 	@mkdir -p $(SCAN_DIR)
 	NETLIST_DEF=$(RESULTS_DIR)/place.def NETLIST_OUTPUT=$@ openroad -exit -no_splash scripts/write_netlist.tcl
-scan-check: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/sim_cells.py scripts/trace_scan_chains.py
+scan-check: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/sim_cells.py scripts/trace_scan_chains.py $(SPARE_USED)
 	$(run_scan_check)
 
 # Reset the RTL from unknown state

@@ -132,8 +132,9 @@ def read_components(lines, first):
 
 
 def read_nets(lines, first):
-    """Keep the connections of every net that reaches a spare cell."""
+    """Keep the connections of every net that reaches a spare cell, and mark its clock nets."""
     nets = {}
+    clocks = set()
     name = None
     connecting = False
     for number, line in lines:
@@ -141,7 +142,7 @@ def read_nets(lines, first):
         if not text or text.startswith("NEW ") or text.startswith("#"):
             continue
         if text == "END NETS":
-            return nets
+            return nets, clocks
         head = text.split(None, 1)[0]
         if head == "-":
             words = text.split()
@@ -171,6 +172,8 @@ def read_nets(lines, first):
             option = options.split()
             if not option or option[0] not in NET_OPTIONS:
                 raise Unreadable(f"line {number}: unparsed net option '{text[:60]}'")
+            if name in nets and re.search(r"\+\s*USE\s+CLOCK\b", text):
+                clocks.add(name)
         if text.endswith(";"):
             connecting = False
     raise Unreadable(f"NETS from line {first} has no end")
@@ -178,7 +181,7 @@ def read_nets(lines, first):
 
 def read_def(path):
     """Read the header, rows, components and spare nets of a DEF."""
-    design = {"units": None, "die": None, "rows": [], "components": None, "nets": None}
+    design = {"units": None, "die": None, "rows": [], "components": None, "nets": None, "clocks": set()}
     with open(path) as handle:
         lines = enumerate(handle, 1)
         ended = False
@@ -209,7 +212,7 @@ def read_def(path):
                     raise Unreadable(f"line {number}: COMPONENTS says {words[1]}, "
                                      f"but {len(design['components'])} follow")
             elif head == "NETS":
-                design["nets"] = read_nets(lines, number)
+                design["nets"], design["clocks"] = read_nets(lines, number)
             elif head in SKIPPED_SECTIONS:
                 for _, inner in lines:
                     if inner.strip() == f"END {head}":
@@ -297,13 +300,50 @@ def read_attributes(path):
     return cells, nets
 
 
-def check_attributes(groups, attributes):
-    """List what is wrong with the dont_touch flags: gates, ties and tie nets on, flops off."""
+USED_COLUMNS = ["instance", "master", "group", "function"]
+
+
+def read_used(path):
+    """Read the table of the spares that a metal-only fix used."""
+    used = {}
+    header = None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            if fields != USED_COLUMNS:
+                raise Unreadable(f"{path}:{number}: the header is '{line[:80]}', not the columns "
+                                 f"{', '.join(USED_COLUMNS)} apart by tabs")
+            header = number
+            continue
+        if len(fields) != len(USED_COLUMNS) or not all(fields):
+            raise Unreadable(f"{path}:{number}: unparsed line '{line[:80]}'")
+        instance, master, group, function = fields
+        if instance in used:
+            raise Unreadable(f"{path}:{number}: {instance} is listed twice")
+        used[instance] = {"master": master, "group": group, "function": function}
+    if header is None:
+        raise Unreadable(f"{path} has no header line")
+    if not used:
+        raise Unreadable(f"{path} lists no spare")
+    return used
+
+
+def check_attributes(groups, attributes, used=frozenset()):
+    """List what is wrong with the dont_touch flags: gates, ties and tie nets on, flops off.
+
+    A used gate may keep or lose its flag, and so may the tie nets of its
+    group, since the fix had to clear both to move its pins.
+    """
     cells, nets = attributes
     problems = []
     seen = set()
     counts = Counter()
     for key, members in sorted(groups.items()):
+        group_used = False
         for label, (name, component) in sorted(members.items()):
             seen.add(name)
             entry = cells.get(name)
@@ -313,8 +353,11 @@ def check_attributes(groups, attributes):
             if entry["master"] != component["master"]:
                 problems.append(f"{name} is {entry['master']} in the database and {component['master']} in the DEF")
             flop = label.startswith("flop")
+            group_used = group_used or name in used
             if flop and entry["dont_touch"]:
                 problems.append(f"{name} is a flop and dont_touch, which stops the clock tree builder")
+            elif not flop and name in used:
+                counts["used gate held" if entry["dont_touch"] else "used gate free"] += 1
             elif not flop and not entry["dont_touch"]:
                 problems.append(f"{name} is not dont_touch")
             else:
@@ -323,10 +366,12 @@ def check_attributes(groups, attributes):
             net = f"spare_{key[0]}_{key[1]}_{level}"
             if net not in nets:
                 problems.append(f"tie net {net} is not in the database")
-            elif not nets[net]["dont_touch"]:
-                problems.append(f"tie net {net} is not dont_touch")
-            else:
+            elif nets[net]["dont_touch"]:
                 counts["net held"] += 1
+            elif group_used:
+                counts["used net free"] += 1
+            else:
+                problems.append(f"tie net {net} is not dont_touch")
     for name in sorted(set(cells) - seen)[:3]:
         problems.append(f"{name} is in the database and not in a group of the DEF")
     return problems, counts
@@ -347,8 +392,60 @@ def spare_groups(design):
     return groups, strays
 
 
-def check_group(key, members, point, plan, cells, design, units, site_width):
-    """List what is wrong with one group: cells, place and ties."""
+def pin_direction(design, cells, connection):
+    """Give a pin's direction from its cell's LEF, and PORT for a block pin."""
+    instance, pin = connection
+    if instance == "PIN":
+        return "PORT"
+    component = design["components"].get(instance)
+    master = cells.get(component["master"]) if component else None
+    return master["pins"].get(pin, "") if master else ""
+
+
+def check_used(instance, master, cells, design, pins, tie_nets, expected):
+    """List what is wrong with one used spare: inputs on one net each, output driving loads alone."""
+    problems = []
+    ties = set(tie_nets.values())
+    logic = 0
+    loads = 0
+    for pin, direction in cells[master]["pins"].items():
+        nets = pins.get((instance, pin), [])
+        if direction == "INPUT":
+            if len(nets) != 1:
+                problems.append(f"{instance} {pin} is on {', '.join(nets) or 'no net'}, not on one net")
+                continue
+            if pin == "CLK" and nets[0] not in design["clocks"]:
+                problems.append(f"{instance} CLK is on {nets[0]}, which is no clock net")
+            if nets[0] in ties:
+                expected[nets[0]].add((instance, pin))
+            else:
+                logic += 1
+            continue
+        if len(nets) > 1:
+            problems.append(f"{instance} output {pin} is on {len(nets)} nets, {', '.join(nets)}")
+        for net in nets:
+            if net in ties:
+                problems.append(f"{instance} output {pin} drives the tie net {net}")
+                continue
+            others = [connection for connection in design["nets"][net] if connection != (instance, pin)]
+            drivers = [connection for connection in others if pin_direction(design, cells, connection) == "OUTPUT"]
+            if drivers:
+                problems.append(f"{instance} output {pin} shares {net} with the driver {' '.join(drivers[0])}")
+            loads += len(others) - len(drivers)
+    if not logic and not loads:
+        problems.append(f"{instance} is listed as used but still tied and open")
+    elif not loads:
+        problems.append(f"{instance} is listed as used but its output drives no load")
+    return problems
+
+
+def check_group(key, members, point, plan, cells, design, units, site_width, used=None, used_failures=None):
+    """List what is wrong with one group: cells, place and ties.
+
+    Without a used list every spare must be tied and open. With one, a listed
+    spare must be connected instead, and an unlisted spare that is connected
+    fails as such.
+    """
     problems = []
     name = f"spare_{key[0]}_{key[1]}"
     wanted = {label: master for label, _, master, _ in plan}
@@ -402,6 +499,13 @@ def check_group(key, members, point, plan, cells, design, units, site_width):
     expected = defaultdict(set)
     for label, kind, master, level in plan:
         instance = f"{name}_{label}"
+        if used and instance in used and not kind.startswith("tie_"):
+            found = check_used(instance, master, cells, design, pins, tie_nets, expected)
+            if found:
+                used_failures.add(instance)
+            problems += found
+            continue
+        connected = False
         for pin, direction in cells[master]["pins"].items():
             nets = pins.get((instance, pin), [])
             if kind.startswith("tie_"):
@@ -415,8 +519,12 @@ def check_group(key, members, point, plan, cells, design, units, site_width):
                 else:
                     problems.append(f"{instance} {pin} is on {', '.join(nets) or 'no net'}, "
                                     f"not on the group's {level} tie")
+                    connected = connected or any(net not in tie_nets.values() for net in nets)
             elif nets:
                 problems.append(f"{instance} output {pin} is on {', '.join(nets)}, not open")
+                connected = True
+        if connected and used is not None:
+            problems.append(f"{instance} is connected and not in the used list")
     for net, wanted_pins in expected.items():
         extra = set(design["nets"][net]) - wanted_pins
         if extra:
@@ -429,6 +537,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed, final or ECO DEF")
     parser.add_argument("--attributes", required=True,
                         help="dont_touch flags of the spares, from the database of the same layout")
+    parser.add_argument("--used", help="table of the spares that a metal-only fix used, one a line")
     arguments = parser.parse_args()
     checker = Checker()
 
@@ -445,6 +554,7 @@ def main():
         site_width = round(min(size[0] for size in sites.values()) * units)
         points = expected_points(design, cells, plan, sites)
         attributes = read_attributes(arguments.attributes)
+        used = read_used(arguments.used) if arguments.used else None
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"check_spares: ERROR {error}", flush=True)
         sys.exit(2)
@@ -464,10 +574,33 @@ def main():
                  "no group outside the grid points over the rows" if not unexpected
                  else f"{len(unexpected)} groups at no grid point, such as spare_{unexpected[0][0]}_{unexpected[0][1]}")
 
+    # Used list against the spares
+    used_failures = set()
+    if used is not None:
+        for instance, row in sorted(used.items()):
+            match = SPARE_NAME.match(instance)
+            component = design["components"].get(instance)
+            problems = []
+            if not match or component is None:
+                problems.append(f"{instance} is no spare of the DEF")
+            else:
+                group = f"spare_{match.group(1)}_{match.group(2)}"
+                if row["group"] != group:
+                    problems.append(f"{instance} is listed in {row['group']}, but it belongs to {group}")
+                if row["master"] != component["master"]:
+                    problems.append(f"{instance} is listed as {row['master']}, but it is {component['master']}")
+                if match.group(3).startswith("tie_"):
+                    problems.append(f"{instance} is a tie cell, which a fix leaves in place")
+            for problem in problems:
+                checker.item("used list", False, problem)
+            if problems:
+                used_failures.add(instance)
+
     # Each group's cells, place and ties
     bad_groups = 0
     for key in sorted(set(groups) & set(points)):
-        problems = check_group(key, groups[key], points[key], plan, cells, design, units, site_width)
+        problems = check_group(key, groups[key], points[key], plan, cells, design, units, site_width,
+                               used, used_failures)
         if problems:
             bad_groups += 1
             for problem in problems:
@@ -475,7 +608,13 @@ def main():
     checked = len(set(groups) & set(points))
     checker.item("groups", bad_groups == 0,
                  f"{checked - bad_groups} of {checked} groups hold their {len(plan)} cells in order, fixed in one "
-                 f"row near their grid point, inputs tied in the group and outputs open")
+                 f"row near their grid point, inputs tied in the group and outputs open"
+                 + (f" but for the {len(used)} used spare{'s' if len(used) != 1 else ''}" if used is not None else ""))
+    if used is not None:
+        checker.item("used spares", not used_failures,
+                     f"{len(used) - len(used_failures)} of {len(used)} listed spares are connected, drive loads "
+                     f"and stay in their groups: "
+                     + ", ".join(f"{name} ({row['function']})" for name, row in sorted(used.items())))
 
     # Counts and area
     kinds = Counter()
@@ -493,12 +632,15 @@ def main():
                  + f"; {sum(kinds.values())} cells, {area:.1f} um2")
 
     # Dont-touch flags from the database
-    problems, held = check_attributes(groups, attributes)
+    problems, held = check_attributes(groups, attributes, used or frozenset())
     for problem in problems[:6]:
         checker.item("dont_touch", False, problem)
     checker.item("dont_touch flags", not problems,
                  f"{held['gate held']} gates and ties and {held['net held']} tie nets dont_touch, "
-                 f"{held['flop free']} flops free" + (f"; {len(problems)} problems" if problems else ""))
+                 f"{held['flop free']} flops free"
+                 + (f", and of the used gates {held['used gate held']} dont_touch and {held['used gate free']} free, "
+                    f"with {held['used net free']} tie nets of their groups free" if used is not None else "")
+                 + (f"; {len(problems)} problems" if problems else ""))
 
     print(f"check_spares: {checker.passes} passed, {checker.failures} failed", flush=True)
     print(f"check_spares: {'PASS' if not checker.failures else 'FAIL'}", flush=True)

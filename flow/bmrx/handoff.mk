@@ -135,10 +135,11 @@ $(HANDOFF_WORK)/readback/layout.txt: $(HANDOFF_DIR)/bmrx.odb $(HANDOFF_DIR)/bmrx
 pin-table: $(HANDOFF_DIR)/bmrx.lef scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $< --rtl rtl/bmrx.sv --document doc/integration.rst
 
-# Spare table of the integration notes, from the signed layout
+# Spare table of the integration notes, from the signed layout, with the
+# functions of the spares that SPARE_USED lists
 .PHONY: spare-table
-spare-table: $(SIGNED_DEF) scripts/spare_table.py scripts/check_spares.py
-	python3 scripts/spare_table.py --def $(SIGNED_DEF) --document doc/integration.rst
+spare-table: $(SIGNED_DEF) scripts/spare_table.py scripts/check_spares.py $(SPARE_USED)
+	python3 scripts/spare_table.py --def $(SIGNED_DEF) --document doc/integration.rst $(spare_used)
 
 # Abstract against release 1.2's
 # Obstructions may differ, and the check only notes them. Like the pin table,

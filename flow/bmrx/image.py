@@ -11,6 +11,9 @@ def_file = os.environ["IMAGE_DEF"]
 image_file = os.environ["IMAGE_FILE"]
 platform_dir = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 image_width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+# Tables of a metal-only fix, both optional
+used_file = os.environ.get("IMAGE_USED_SPARES", "")
+changed_file = os.environ.get("IMAGE_CHANGED_NETS", "")
 
 # Read cell sizes from the LEFs
 sizes = {}
@@ -44,13 +47,62 @@ unit_prefixes = [
     ("u_lane", "lanes"), ("u_align", "lanes"), ("u_out", "out"),
 ]
 trunk_prefixes = ("clock_trunk_", "clock_root")
+used_colour = 0xff3dff
+changed_colour = 0xb8ff1f
 spare_name = re.compile(r"(spare_\d+_\d+)_")
 # A group is 5 um by one row, a dot at 800 pixels, so a square marks it.
 spare_marker = 3600
+# A used spare and the nets of a fix are a few pixels wide at 800 pixels.
+used_dot = 500
+used_frame_gap = 600
+used_frame_width = 700
+changed_width = 350
 synthesized_name = re.compile(r"(_\d+_|remap\d+)$")
 pin_pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 point_pattern = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 signal_layers = {"M2", "M3", "M4", "M5", "M6", "M7"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+# KLayout ends with status 0 on SystemExit, even with a message, so a table
+# that can't be read raises an exception instead, which ends it with status 1.
+def read_table(path, columns):
+    """Read a table of the ECO stage: comments, a header, then one row a line."""
+    rows = []
+    header = None
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if header is None:
+            if fields[:len(columns)] != columns:
+                raise Unreadable(f"{path}:{number}: the header does not begin with {', '.join(columns)}")
+            header = fields
+            continue
+        if len(fields) != len(header) or not fields[0]:
+            raise Unreadable(f"{path}:{number}: unparsed line '{line[:80]}'")
+        rows.append(dict(zip(header, fields)))
+    if not rows:
+        raise Unreadable(f"{path} has no rows")
+    return rows
+
+
+def plain(name):
+    """Drop the DEF's backslash escapes, so that a net name matches either way."""
+    return name.replace("\\", "")
+
+
+used_spares = {row["instance"]: row for row in read_table(used_file, ["instance", "master", "group", "function"])} \
+    if used_file else {}
+changed_nets = {plain(row["net"]) for row in read_table(changed_file, ["net", "change", "pins"])} \
+    if changed_file else set()
+changed_wires = []
+changed_found = set()
 
 
 def unit_of(name):
@@ -73,6 +125,9 @@ net_is_clock = False
 
 
 def close_net():
+    if changed_nets and plain(net_name) in changed_nets:
+        changed_wires.extend(net_wires)
+        changed_found.add(plain(net_name))
     if net_is_clock:
         clock_nets.append((net_pins, net_wires))
         return
@@ -112,6 +167,7 @@ with open(def_file) as stream:
         if head == "-":
             if net_pins is not None:
                 close_net()
+            net_name = words[1]
             net_pins = []
             net_wires = []
             net_is_clock = False
@@ -138,6 +194,12 @@ with open(def_file) as stream:
 
 parsed = time.time()
 print(f"image: read {len(cells)} cells and {len(nets)} nets in {parsed - started:.1f} s")
+missing = sorted(set(changed_nets) - changed_found)
+if missing:
+    raise Unreadable(f"{len(missing)} nets of {changed_file} are not in {def_file}, such as {missing[0]}")
+for name, row in sorted(used_spares.items()):
+    if not spare_name.match(name) or name not in cells:
+        raise Unreadable(f"{used_file} lists {name}, which is no spare of {def_file}")
 
 # Colour cells by unit name
 labels = {}
@@ -213,6 +275,19 @@ for box in spare_boxes.values():
     top.shapes(layers["spares"]).insert(pya.Box(box.center(), box.center()).enlarged(spare_marker // 2))
 print(f"image: marked {len(spare_boxes)} spare groups")
 
+# Used spares: the cell enlarged to a dot, and a frame round its group's square
+if used_spares:
+    used_layer = layout.layer(22, 0)
+    used_shapes = top.shapes(used_layer)
+    for name in used_spares:
+        master, x, y, orientation = cells[name]
+        width, height = sizes[master]
+        used_shapes.insert(pya.Box(x, y, x + width, y + height).enlarged(used_dot))
+        centre = spare_boxes[spare_name.match(name).group(1)].center()
+        frame = pya.Box(centre, centre).enlarged(spare_marker // 2 + used_frame_gap + used_frame_width)
+        used_shapes.insert(pya.Region(frame) - pya.Region(frame.enlarged(-used_frame_width)))
+    print(f"image: marked {len(used_spares)} used spares")
+
 wire_shapes = top.shapes(layers["wires"])
 for layer, left, bottom, right, upper in wires:
     if layer in signal_layers:
@@ -223,6 +298,14 @@ trunk_shapes = top.shapes(layers["trunk"])
 for layer, left, bottom, right, upper in trunk_wires:
     trunk_shapes.insert(pya.Box(left, bottom, right, upper).enlarged(550))
 
+# New and changed nets of a fix, widened like the trunk
+if changed_nets:
+    changed_layer = layout.layer(23, 0)
+    changed_shapes = top.shapes(changed_layer)
+    for layer, left, bottom, right, upper in changed_wires:
+        changed_shapes.insert(pya.Box(left, bottom, right, upper).enlarged(changed_width))
+    print(f"image: drew {len(changed_wires)} segments of {len(changed_found)} new and changed nets")
+
 top.shapes(outline_layer).insert(pya.Region(die).sized(300) - pya.Region(die))
 
 # Place the legend right of the die
@@ -232,6 +315,12 @@ pitch = 9600
 legend_left = die.right + 8000
 legend_right = legend_left
 legend = groups[3:9] + [groups[2], groups[9], groups[10], groups[1], groups[0]]
+if used_spares:
+    layers["used"] = used_layer
+    legend.insert(legend.index(groups[10]) + 1, ("used", "Used spares", used_colour))
+if changed_nets:
+    layers["changed"] = changed_layer
+    legend.insert(legend.index(groups[1]), ("changed", "New and changed nets", changed_colour))
 for index, (group, label, _) in enumerate(legend):
     bottom = die.top - 6000 - index * pitch - swatch
     top.shapes(layers[group]).insert(pya.Box(legend_left, bottom, legend_left + swatch, bottom + swatch))
@@ -264,6 +353,10 @@ def add_layer(layer, colour, frame_colour=None):
 # Later layers are drawn on top, and abutting macros get a dark edge
 for group, _, colour in groups:
     add_layer(layers[group], colour, 0x5a4526 if group == "memory" else None)
+if changed_nets:
+    add_layer(changed_layer, changed_colour)
+if used_spares:
+    add_layer(used_layer, used_colour)
 add_layer(outline_layer, 0x9a9aa4)
 add_layer(text_layer, 0xe8e8ec)
 
