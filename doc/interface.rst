@@ -175,9 +175,11 @@ with ``cfg_last``. The parser drops a word without ``cfg_first`` that arrives
 outside a packet. A word with ``cfg_first`` inside a packet drops the
 unfinished packet and begins a new one. A packet with an unknown opcode, an
 unknown parameter number, or a ``cfg_last`` on another word than its last is
-dropped whole. After a core reset the parser waits for a word with
-``cfg_first``, so only the rest of a packet cut by the reset is dropped, and
-a packet that you begin after the reset is parsed in full.
+dropped whole. Release 2.1 knows parameter numbers 0 to 4 and release 2.2
+knows 0 to 5, so both drop a ``SET_PARAM`` of number 6 or above, and release
+2.1 also drops one of number 5. After a core reset the parser waits for a
+word with ``cfg_first``, so only the rest of a packet cut by the reset is
+dropped, and a packet that you begin after the reset is parsed in full.
 
 Parameters
 ~~~~~~~~~~
@@ -209,10 +211,21 @@ Parameters
      - ``MIN_LEVEL_COUNT``
      - 16
      - 16
+   * - 5
+     - ``TRACK_HOLD`` (release 2.2)
+     - 1
+     - 0
 
 A parameter takes effect within four cycles of its packet's last word. Change
 parameters only while no burst is live and no entry starts within 16 words.
-Higher value bits than the width are ignored.
+Higher value bits than the width are ignored, so ``TRACK_HOLD`` takes bit 0
+of the value. A write of one parameter changes no other, and a core reset
+returns every parameter to its reset value, while a lane reset keeps them.
+
+When a burst's ``TRACK_HOLD`` is 1, its words from word ``PREAMBLE_WORDS``
+on make no update of the kernel, from word 0 if ``PREAMBLE_WORDS`` is 0 (the
+Track hold section of the Witherod-BMRX specification). With ``TRACK_HOLD``
+at 0, release 2.2 behaves at its ports exactly as release 2.1.
 
 Decision stream
 ---------------

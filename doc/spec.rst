@@ -164,8 +164,9 @@ regressor, which a cold start on the test channels needs to converge within
 about 200 words (the model's convergence runs at scales of 1, 4, 8 and 16 gave
 about 1,000, 200, 200 and 200 words). ``s`` is ``STEP_PREAMBLE`` for words of
 the preamble and ``STEP_TRACK`` after it. A clamp in ``sat24`` sets the burst's
-saturation flag. Only words of a burst make an update. Loading a coefficient
-sets ``acc = coefficient << 8``.
+saturation flag. Only words of a burst make an update, and in release 2.2 a
+burst can hold its kernel after its preamble (Track hold, below). Loading a
+coefficient sets ``acc = coefficient << 8``.
 
 Loop delay
 ~~~~~~~~~~
@@ -211,6 +212,38 @@ of 10) and ``LOOP_WORDS = LOOP_CYCLES - 2 = 7``:
    Word m of a burst uses the burst's initial coefficients plus the updates of
    the words n of the same burst with ``n <= m - 7``.
 
+Track hold
+~~~~~~~~~~
+
+Release 2.2 adds the parameter ``TRACK_HOLD`` (number 5, 1 bit, reset value
+0), which a burst takes at its word 0 with the other five. When a burst's value
+is 1, its words from word P on make no update of the kernel. Its accumulators
+keep what the preamble left, and no clamp of those words can set the
+saturation flag. With a P of 0 the hold starts at word 0, and the burst runs
+on its initial kernel throughout. For a held burst the rule above becomes:
+
+   Word m of a held burst uses the burst's initial coefficients plus the
+   updates of its words n with ``n <= m - 7`` and ``n < P``.
+
+Decision-directed tracking can walk off on an ONU whose channel gives long
+runs of errors after its preamble. A held burst runs on the kernel that its
+preamble learned instead, which also lets test compare its decisions with the
+stored snapshot.
+
+Only the kernel's updates change. The decisions and the reliabilities are
+computed as in release 2.1 from the kernel in force, and so are the
+histogram, the level engine and the store decision. With ``TRACK_HOLD`` at 0
+the block is release 2.1 exactly. Release 2.1 knows parameters 0 to 4 only
+and drops a ``SET_PARAM`` of number 5 whole, as it drops any unknown number.
+
+The burst controller keeps a set register and a burst copy of the parameter.
+The copy is taken at the swap like the other burst copies, and has no reset,
+since every swap writes it before a word of its burst reaches the hub. The
+gate sits at the hub's entry. The hub's stage 2 burst-word tag takes
+``tag_burst_word & ~(track_hold & ~tag_preamble)``, so a held word after the
+preamble passes the hub as a word outside a burst. The slices still compute
+its gradients, and the hub drops them.
+
 Burst map and time
 ------------------
 
@@ -225,9 +258,11 @@ The first ``PREAMBLE_WORDS`` (P) words of a burst are its preamble. In the
 preamble the histogram counts the raw samples, the level engine refines the
 level means, and the loop adapts with ``STEP_PREAMBLE``. From word P on, the
 means, offset and thresholds are frozen and the loop continues with
-``STEP_TRACK``. The error is always decision-directed, against the target of
-the decided level. Each burst takes the five parameters in force at its word
-0, and its store decision uses its own ``MIN_LEVEL_COUNT``.
+``STEP_TRACK``, or in release 2.2 holds its kernel if the burst's
+``TRACK_HOLD`` is 1. The error is always decision-directed, against the
+target of the decided level. Each burst takes the parameters in force at its
+word 0, five in release 2.1 and six in release 2.2, and its store decision
+uses its own ``MIN_LEVEL_COUNT``.
 
 Entries are taken in the order they arrive. The entry that follows the
 running burst is the next entry. When an entry becomes the next entry, it is
@@ -368,8 +403,9 @@ refills the staging anyway.
 
 Gradients of the old burst that have not reached the accumulators when the
 new master is loaded are dropped. The stored coefficients therefore hold the
-updates of the old burst's words n with ``n <= N - 8``. A burst's state is
-stored only when the next burst starts.
+updates of the old burst's words n with ``n <= N - 8``, and of a held burst
+only those with ``n < P`` among them. A burst's state is stored only when the
+next burst starts.
 
 A burst qualifies for storage when all of these hold:
 
@@ -383,6 +419,9 @@ A burst qualifies for storage when all of these hold:
 A qualifying burst's store is written during the next burst, ahead of the
 next prefetch, and sets the ONU's valid bit. Otherwise the ONU's entry and
 valid bit stay as they were.
+
+A held burst of release 2.2 qualifies by the same rules. Only its preamble
+words can set its saturation flag, and its store writes the held kernel.
 
 Configuration against bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,6 +861,10 @@ snapshot write buffer and the entry valid bits of the burst controller, and
 each SRAM's clock outside its accesses. In shift mode ``scan_en`` opens every gate, so the SRAMs see every
 shift edge as they did before their clocks were gated.
 
+Release 2.2 builds the set register and the burst copy of ``TRACK_HOLD`` from
+spare flops, which are plain flops on no chain. Scan can neither load nor
+observe them.
+
 Unit boundaries
 ---------------
 
@@ -875,6 +918,11 @@ word in that cycle.
      - ``burst_ctrl``
      - slicers, slices
      - parameters, static within a burst
+   * - ``TRACK_HOLD`` (release 2.2)
+     - ``burst_ctrl``
+     - hub
+     - burst copy, written with the swap in cycle N+1, so word N's stage 2
+       tag is the first that it gates
    * - gradient products (one per coefficient slot)
      - slices
      - hub
