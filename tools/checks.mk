@@ -12,7 +12,7 @@ run_simulation = $(SIMULATOR_TOOL) sim --top $(1) --threads $(CHECK_THREADS) --t
 SCAN_DIR = $(CHECKS_DIR)/scan
 run_scan_check = \
 	python3 scripts/sim_cells.py --models $(PLATFORM_DIR)/verilog/stdcell --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/cells.v && \
-	{ python3 scripts/trace_scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) --output $(SCAN_DIR)/chains.args; \
+	{ python3 scripts/trace_scan_chains.py --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) --output $(SCAN_DIR)/chains.args $(spare_used); \
 	traced=$$?; \
 	$(SIMULATOR_TOOL) sim --top scan_shift_tb -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps tb/scan_shift_tb.sv $(SCAN_NETLIST) \
 		$(SCAN_DIR)/cells.v tb/models/fakeram_256x64.sv -f $(SCAN_EXPECTED) 2>&1 | tee $(SCAN_DIR)/scan_shift.log; \
