@@ -10,6 +10,9 @@ EQUIVALENCE_TOOL = eqcheck
 # Synthesize with the script of this folder
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
 
+# Router commands of its own, for the stage scripts
+export ROUTER_HOOKS = tools/router_hooks.tcl
+
 # Run one stage script in the router, with a log and a fixed thread count on pinned cores
 run_router = taskset -c $(FLOW_CPUS) $(ROUTER_TOOL) -exit -no_splash -threads $(NUM_CORES) -log $(2) $(1)
 
