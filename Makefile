@@ -223,7 +223,8 @@ signoff-run: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
 
 # Whole sign-off from the sources: layout to GDS, extraction, ECO, the
-# sign-off run on the repaired layout, and the project's own checks
+# sign-off run on the repaired layout and the project's own checks, then
+# release 2.2's change on that layout with its sign-off, checks and views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -243,6 +244,7 @@ signoff:
 	$(MAKE) handoff pin-table spare-table
 	$(MAKE) check-abstract
 	$(MAKE) image LAYOUT=eco
+	$(MAKE) track-hold-signoff SIGNOFF_OUT=build/signoff_slack
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 

@@ -458,3 +458,94 @@ the work. The runs are in the run record "Area recovery".
      - sign-off electrical and slack in shift mode, the scan shift through
        the 11 chains, and the count of hold buffers that end at scan-in
        pins before and after in the area record
+
+Release 2.2
+-----------
+
+Release 2.2 adds the parameter ``TRACK_HOLD`` to release 2.1 as a
+metal-only change on release 2.1's routed database, with the spare cells.
+Findings H1 to H7 came from a reading of its plan before the work. The runs
+are in the run record "Release 2.2 ECO".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Each touched net was to be destroyed and routed again on M1 to M4, as
+       the integration notes' spare steps and release 2.1's timing ECO do.
+       The taps run from the burst controller to the hub, and release 2.1
+       routes signals up to M7, so their shapes from V4 up would be gone, and
+       so would a neighbour's that the router rips up.
+     - high
+     - Each changed net keeps its wiring and gains only its new branch, and
+       a cut pin loses only its own stub. The plan picks each tap net by its
+       wiring on M1 to M4 near the new pin. The router stage holds every
+       other net, keeps the changed nets' wiring above M4 fixed and bars new
+       metal from V4 up. The frozen check ran on a trial database before the
+       sign-off run.
+     - the frozen check with the held layers V4 to M9 and the
+       ``nets_rerouted`` goal, and the table of changed nets
+       ``eco/track_hold/nets.tsv``, which gives each net's wiring added and
+       taken off by layer
+   * - H2
+     - The nearest ungated leaf can be the late BUFx4 above ``cfg_ready``
+       and the configuration input registers, where two new sinks would take
+       the port window past 36.2 ps and the skew near 60 ps.
+     - medium
+     - The plan takes each flop's leaf by its mean arrival and its driver,
+       among the ungated ``core_clk`` leaves within 10 um, and never below
+       that BUFx4. The router stage times the spread of the ``core_clk``
+       pins and the port registers' window with both sinks before detailed
+       routing.
+     - ``make checks`` on the 2.2 layout and the sign-off's clocks check
+   * - H3
+     - The plan did not count the cells. A spare flop has D, CLK and QN
+       only, so each register's hold mux and synchronous reset take a
+       group's AOI21 and both NOR2, and the decode must compare all 8 bits of
+       numbers 4 and 5, since the equivalence proof works register by
+       register.
+     - medium
+     - The plan lists the cells of each function and the group that
+       supplies each. The hub gate is one AO22 on the burst copy's QN.
+     - the generated table of used spares ``eco/track_hold/spares.tsv``, and
+       the equivalence proof of the ECO netlist against the patched RTL
+   * - H4
+     - No case reset one domain alone in mid-traffic or accessed the
+       parameter just after a reset.
+     - medium
+     - A lane reset inside a held burst followed by a burst that must hold,
+       and a write of number 5 in the first cycle after a core reset followed
+       by a burst that must hold.
+     - the case ``hold_resets``, and the planted faults ``lane_reset_hold``
+       and ``core_reset_hold``, which fail it
+   * - H5
+     - A ``SET_PARAM`` of number 6 shows only a decode that folds 6 onto 4.
+       A decode on argument bits 10 and 8 alone folds 7 onto
+       ``TRACK_HOLD``.
+     - low
+     - Numbers 6 and 7, each with value 0xFFFF, before a burst that shows
+       both its store decision and its hold, and numbers 13 and 0x85, whose
+       low bits match 5.
+     - the case ``hold_params``
+   * - H6
+     - The new cases were to be generated under ``eco/track_hold/``, while
+       the project keeps its test inputs in ``tests/cases/`` and carries a
+       test change as a patch.
+     - low
+     - The patches carry the model option and the case files into
+       ``model/`` and ``tests/cases/`` of the patched copy.
+     - ``make track-hold-source`` and the patched bench, in the sign-off and
+       in CI
+   * - H7
+     - The burst copy's reset cannot be seen at the ports, since every swap
+       writes the copy before a word of its burst reaches the hub, so the
+       plan spent a gate and a reset branch on it.
+     - low
+     - The burst copy has no reset.
+     - ``make reset-x-check`` on the patched RTL, which shows no unknown
+       control output after the minimum resets

@@ -15,7 +15,7 @@ sdc = ["constraints/bmrx_shift.sdc"]
 
 # The synthesized patched RTL and the ECO layout
 [files]
-synth = "build/track_hold/synth.v"
+synth = "build/track_hold/synthesis/synth.v"
 def = "build/track_hold/track_hold.def"
 gds = "build/track_hold/track_hold.gds"
 

@@ -1,6 +1,7 @@
 # BMRX release 2.2, TRACK_HOLD on the routed layout of release 2.1
 
 source flow/lib/stage.tcl
+source $::env(ROUTER_HOOKS)
 read_corner_libraries
 read_db $::env(TRACK_HOLD_START)
 read_sdc $::env(SDC_FILE)
@@ -205,18 +206,20 @@ report_clock_arrival before
 source $::env(TRACK_HOLD_EDITS)
 set changed_nets [lsort -unique $changed_nets]
 puts "track_hold: [llength $changed_nets] nets changed"
-set held 0
+set held {}
 foreach net [$block getNets] {
     if {[lsearch -sorted $changed_nets [$net getName]] < 0} {
-        $net setDoNotTouch 1
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
         $net setWireType FIXED
-        incr held
     }
 }
-puts "track_hold: $held nets held"
+puts "track_hold: [llength $held] nets held, with the dont_touch tie nets of the unused spares"
 
 # Keep the new branches on M2 to M4
-set_net_routing -layers M2-M4 [get_nets $changed_nets]
+keep_net_layers [get_nets $changed_nets] M2-M4
 global_route -end_incremental
 
 # Take back the wiring that the session took off
@@ -247,16 +250,14 @@ foreach obstruction $obstructions {
 }
 
 # Check the rules and the wiring without the obstructions
-detailed_route -check_only -output_drc $build/track_hold_drc.rpt
-check_wiring -verbose
+check_route_rules $build/track_hold_drc.rpt
+check_route_wiring
+# The changed nets' wiring above M4 stays written as fixed.
 foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        $net setWireType ROUTED
-    }
+    $net setWireType ROUTED
 }
-dict for {name statements} $kept_nets {
-    [$block findNet $name] setWireType ROUTED
+foreach net $held {
+    $net setDoNotTouch 0
 }
 foreach name [lsort -unique $released_nets] {
     [$block findNet $name] setDoNotTouch 1
@@ -288,3 +289,8 @@ write_db $build/track_hold.odb
 write_def $build/track_hold.def
 write_verilog $build/track_hold.v
 puts "track_hold: wrote $build/track_hold.odb, .def and .v"
+
+# View without fill for the floorplan check
+# The layout keeps its fill. The floorplan check weighs the placed cells against the core, so it reads a view without it.
+remove_fillers
+write_def $build/track_hold_unfilled.def
