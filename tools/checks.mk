@@ -27,6 +27,10 @@ run_reset_x_check = \
 # Prove the netlist equal to the RTL
 # The checker refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real folder with its inputs one folder below.
+# Spare flops that hold RTL registers take the stage names of those registers
+# in the proof's copy of the netlist (EQUIVALENCE_NAMES). Without them the
+# checker searched release 2.2 for 25 minutes with no answer, and with them it
+# proved it in 80 s.
 EQUIVALENCE_DIR = $(CHECKS_DIR)/equivalence
 EQUIVALENCE_WALL_SECONDS ?= 3600
 empty =
@@ -39,6 +43,8 @@ run_equivalence = \
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) && \
 	python3 scripts/remove_port.py --port scan_out --netlist $(EQUIVALENCE_NETLIST) --output $(EQUIVALENCE_DIR)/inputs/netlist.v && \
+	$(if $(EQUIVALENCE_NAMES),python3 scripts/rename_registers.py --netlist $(EQUIVALENCE_DIR)/inputs/netlist.v \
+		--stages $(EQUIVALENCE_DIR)/synthesis/synth.v --names $(EQUIVALENCE_NAMES) --output $(EQUIVALENCE_DIR)/inputs/netlist.v &&) \
 	sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))|' -e 's|@TOP@|$(DESIGN_NAME)|g' \
 		-e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@WALL_SECONDS@|$(EQUIVALENCE_WALL_SECONDS)|' \
 		tools/equivalence_job.yaml > $(EQUIVALENCE_DIR)/job.yaml && \
