@@ -279,7 +279,9 @@ reset-x-check: $(RESET_X_RTL) tb/reset_x_tb.sv
 
 # Prove the last netlist equal to the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/final.v
-equivalence: $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/equivalence_job.yaml scripts/remove_port.py
+# Spare flops and the RTL registers that they hold, for a metal-only change
+EQUIVALENCE_NAMES ?=
+equivalence: $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/equivalence_job.yaml scripts/remove_port.py scripts/rename_registers.py $(EQUIVALENCE_NAMES)
 	$(run_equivalence)
 
 # Prove that the skid entry never holds a word over two edges

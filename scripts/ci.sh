@@ -81,7 +81,7 @@ step scan make scan-check SCAN_NETLIST=build/bmrx/eco.v
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/bmrx/eco.v
 
 # Take release 2.2's change through routing on the repaired layout, and hold it to its start
-step track_hold bash -c "make check-clocks LAYOUT=eco SIGNOFF_OUT=build/signoff_slack && make track-hold track-hold-nets SIGNOFF_OUT=build/signoff_slack"
+step track_hold make build/bmrx/eco_clocks_slow.tsv track-hold track-hold-nets LAYOUT=eco SIGNOFF_OUT=build/signoff_slack
 step track_hold_frozen signoff run signoff/bmrx_track_hold.toml --only frozen --out build/ci/track_hold_frozen
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -27,6 +27,7 @@ $(TRACK_HOLD_DIR)/design.json: $(TRACK_HOLD_INPUTS)
 TRACK_HOLD_START = $(RESULTS_DIR)/eco
 TRACK_HOLD_SPARES = eco/track_hold/spares.tsv
 TRACK_HOLD_PINS = eco/track_hold/pins.tsv
+TRACK_HOLD_REGISTERS = eco/track_hold/registers.tsv
 .PHONY: track-hold track-hold-plan
 track-hold: $(TRACK_HOLD_DIR)/track_hold.gds
 track-hold-plan: $(TRACK_HOLD_DIR)/edits.tcl
@@ -34,15 +35,16 @@ $(TRACK_HOLD_DIR)/edits.tcl: $(TRACK_HOLD_START).def $(TRACK_HOLD_START).v $(RES
 	@mkdir -p $(TRACK_HOLD_DIR)
 	python3 scripts/track_hold_plan.py --netlist $(TRACK_HOLD_START).v --def $(TRACK_HOLD_START).def \
 		--lef $(SC_LEF) --liberty $(SLOW_LIB_FILES) --clocks $(RESULTS_DIR)/eco_clocks_slow.tsv \
-		--edits $@.partial --spares $(TRACK_HOLD_DIR)/spares.tsv --pins $(TRACK_HOLD_DIR)/pins.tsv
+		--edits $@.partial --spares $(TRACK_HOLD_DIR)/spares.tsv --pins $(TRACK_HOLD_DIR)/pins.tsv --registers $(TRACK_HOLD_DIR)/registers.tsv
 	cmp $(TRACK_HOLD_DIR)/spares.tsv $(TRACK_HOLD_SPARES) && cmp $(TRACK_HOLD_DIR)/pins.tsv $(TRACK_HOLD_PINS) \
+		&& cmp $(TRACK_HOLD_DIR)/registers.tsv $(TRACK_HOLD_REGISTERS) \
 		|| { echo "track-hold-plan: the plan differs from the committed tables; run make track-hold-tables"; exit 1; }
 	mv $@.partial $@
 .PHONY: track-hold-tables
 track-hold-tables:
 	python3 scripts/track_hold_plan.py --netlist $(TRACK_HOLD_START).v --def $(TRACK_HOLD_START).def \
 		--lef $(SC_LEF) --liberty $(SLOW_LIB_FILES) --clocks $(RESULTS_DIR)/eco_clocks_slow.tsv \
-		--edits $(TRACK_HOLD_DIR)/edits.tcl --spares $(TRACK_HOLD_SPARES) --pins $(TRACK_HOLD_PINS)
+		--edits $(TRACK_HOLD_DIR)/edits.tcl --spares $(TRACK_HOLD_SPARES) --pins $(TRACK_HOLD_PINS) --registers $(TRACK_HOLD_REGISTERS)
 
 # The macro's LEF goes along, so that checks may take this folder as their results.
 $(TRACK_HOLD_DIR)/track_hold.odb: $(TRACK_HOLD_DIR)/edits.tcl $(TRACK_HOLD_START).odb flow/bmrx/track_hold.tcl flow/lib/stage.tcl
@@ -97,7 +99,8 @@ track-hold-checks:
 	$(MAKE) check-floorplan PLACED_DEF=$(TRACK_HOLD_DIR)/track_hold_unfilled.def
 	$(MAKE) scan-check SCAN_NETLIST=$(TRACK_HOLD_DIR)/track_hold.v SPARE_USED=$(TRACK_HOLD_SPARES) CHECKS_DIR=$(TRACK_HOLD_CHECKS)
 	$(MAKE) reset-x-check RESET_X_RTL="$(TRACK_HOLD_RTL)" CHECKS_DIR=$(TRACK_HOLD_CHECKS)
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(TRACK_HOLD_DIR)/track_hold.v RTL_FILES="$(TRACK_HOLD_RTL)" CHECKS_DIR=$(TRACK_HOLD_CHECKS)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(TRACK_HOLD_DIR)/track_hold.v RTL_FILES="$(TRACK_HOLD_RTL)" CHECKS_DIR=$(TRACK_HOLD_CHECKS) \
+		EQUIVALENCE_NAMES=$(TRACK_HOLD_REGISTERS)
 
 # Lane report, hand-off views, tables, abstract and picture of the 2.2 layout
 track-hold-views:

@@ -1,0 +1,223 @@
+Release 2.2 ECO
+===============
+
+Release 2.2 adds parameter 5, ``TRACK_HOLD``, to release 2.1 as a
+metal-only change on release 2.1's routed ECO database. Every cell stays
+where it is, filler included, and the wiring from V4 to M9 stays as release
+2.1 has it, so the change would respin only the masks from M1 to M4 with
+their vias. The function is in the specification's section "Track hold", the
+RTL change in ``eco/track_hold/rtl.patch`` and the layout change in
+``flow/bmrx/track_hold.tcl`` with its plan ``scripts/track_hold_plan.py``.
+
+How it is built
+---------------
+
+``make track-hold-signoff``, which ``make signoff`` runs after release 2.1,
+does these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - ``track-hold-source``
+     - copies the RTL, the bench, the model and the cases and applies the
+       patches of ``eco/track_hold/`` in name order: the cases, the model
+       option and the RTL
+   * - ``track-hold-plan``
+     - reads release 2.1's ECO netlist and DEF, finds the cuts, the taps,
+       the spares and the clock leaves, and writes the router's edits with
+       each cut pin's stub. It fails when its tables differ from the
+       committed ``eco/track_hold/spares.tsv`` and ``eco/track_hold/pins.tsv``
+   * - ``track-hold``
+     - edits release 2.1's routed database, routes the new branches and
+       writes the 2.2 database, DEF, netlist and GDS
+   * - ``track-hold-nets``
+     - compares the DEFs of release 2.1 and release 2.2 and fails when the
+       nets differ from the committed ``eco/track_hold/nets.tsv``
+   * - ``track-hold-frozen``
+     - runs the sign-off's frozen check on the trial layout
+   * - sign-off
+     - ``signoff run signoff/bmrx_track_hold.toml``, with the synthesis of
+       the patched RTL as ``files.synth``
+   * - ``track-hold-checks``, ``track-hold-views``
+     - the project's own checks, the lane report, the hand-off views, the
+       pin and spare tables, the abstract check and the picture of the 2.2
+       layout
+
+The plan
+--------
+
+The plan finds nets by their logic function. It simulates release 2.1's
+ECO netlist on 2,048 random values of every register output, once with the
+core reset held off and once with it free, and a tap must give the signal's
+value in both. A pin is found by its place in the cone of a named register.
+Three pins are cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut pin
+     - Found as
+     - Now on
+   * - ``_106616_/A``, an inverter
+     - the net of the parameter case's default branch, argument bits 15 to
+       10 not all zero, in the cones of ``set_min_level_count``, whose driver
+       is this inverter
+     - the number 4 decode, inverted, so the inverter gives number 4 alone
+   * - ``_132619_/A1``, an AO21
+     - the gate of the ``SET_PARAM`` header check, numbers 0 to 4, in the
+       cone of ``in_packet``, with bit 8 on A1 and bit 9 on A2
+     - bit 9's net, which makes the gate numbers 0 to 5
+   * - ``_147308_/B``, an AO21
+     - the pin of the D driver of the hub's ``burst_word_tags[2]`` that
+       follows ``tag_burst_word``
+     - the AO22 of the hub gate
+
+The header gate's new function was checked on the random values before the
+plan went on. The enable of ``set_min_level_count`` and
+``set_track_hold`` is ``run_set_param``, which the plan takes by structure
+as the net that the default branch's gates share, since it is 1 in too few
+random values to be found by them.
+
+The logic uses four spare groups, each the group nearest the cells that it
+serves. The table of used spares is ``eco/track_hold/spares.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_10_0``
+     - both NAND2, both NOR2
+     - the decode of argument bits 9 to 15 for numbers 4 and 5
+   * - ``spare_9_1``
+     - the flop, both NAND2, both NOR2, the AOI21, one inverter, the buffer
+     - the set register ``set_track_hold`` with its hold and core reset, the
+       number 5 write enable's bit 8 term, the number 4 decode into the
+       default branch's inverter, and the buffer that drives the set
+       register to the burst copy
+   * - ``spare_8_1``
+     - both NOR2, the buffer
+     - the number 4 decode, the number 5 write enable, and the buffer that
+       drives ``tag_preamble`` to the hub
+   * - ``spare_5_2``
+     - the flop, both NAND2, one NOR2, the AOI21, one inverter, the AO22
+     - the burst copy ``track_hold`` with its hold, the two NAND2 as
+       inverters with one input left on the tie, and the hub gate
+
+The decode compares all 8 bits of numbers 4 and 5. The set register's D is
+``NOR2(AOI21(write, data, NOR2(write, QN)), reset)``, and the burst copy's D
+is ``INV(AOI21(swap, set, NOR2(swap, QN)))``, with no reset. The hub gate is
+``AO22(tag, QN, tag, tag_preamble)``, where ``tag`` is the enabled burst word
+tag that the AO21 took before.
+
+Taps and cuts on the wiring
+---------------------------
+
+For each tap the plan takes, of the nets that carry the signal, the one whose
+wiring on M1 to M4 lies nearest the new pin. The table of changed pins is
+``eco/track_hold/pins.tsv``. The wiring of each cut pin's net is read in
+release 2.1's DEF, and the stub from the pin to the first branch or other
+pin is taken off, statement by statement. The plan stops if a stub reaches
+V4 or above. A pin that its net passes over loses only its via, and a tie
+net left with its tie cell alone loses its wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stub taken off
+   * - ``_023870_`` at ``_106616_/A``
+     - VIA12, 1.48 um of M2, VIA23
+   * - ``_061663_`` at ``_147308_/B``
+     - VIA12, the M2 patch, VIA23, 45 nm of M3, VIA34, under an M4 branch
+       point
+   * - ``net24375`` at ``_132619_/A1``
+     - the via of the pin, which the net's M2 passes over
+   * - the tie nets of the four groups
+     - the stub of each used input, on M1 to M3
+
+The table of nets ``eco/track_hold/nets.tsv`` gives, for each of the 47
+new and changed nets, the pins that it gained and lost and the wiring added
+and taken off by layer. No net gained or lost wiring from V4 up. The new
+nets lie on M1 to M4, and the longest are the two that run from the burst
+controller to the hub, the set register's 104.4 um and ``tag_preamble``'s
+83.1 um, each driven by its group's BUFx4.
+
+The clock leaves
+----------------
+
+The plan takes each flop's leaf among the ungated ``core_clk`` leaves within
+10 um of it, never one below the BUFx4 that drives the ``cfg_ready`` and
+configuration input clock buffers, by the mean arrival of the leaf's sinks
+nearest the mean of all sinks, then by the strongest driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Leaf and driver
+     - Mean arrival of the leaf's sinks (SS, release 2.1)
+   * - ``spare_9_1_flop0``, the set register
+     - ``clknet_leaf_105``, a BUFx8 with 29 loads, below ``clkbuf_4_16``
+     - 308.5 ps, against 312.5 ps for all sinks
+   * - ``spare_5_2_flop0``, the burst copy
+     - ``clknet_leaf_20``, a BUFx12 with 24 loads, below ``clkbuf_4_2``
+     - 318.5 ps
+
+RESULTS_CLOCK
+
+Failed attempts
+---------------
+
+Each row is a trial of the router stage or of the plan on the same start,
+with what it showed and what the next trial changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it showed
+     - Change
+   * - Taps by random values with the reset held off
+     - ``run_set_param`` is 1 in none of 2,048 values, so it matched the
+       held reset. Of three groups of nets that matched ``swap``, the plan
+       took one that the reset gates.
+     - A tap must give the same value with the reset free, and
+       ``run_set_param`` is taken by structure.
+   * - Stubs from the DEF's ``NEW`` lines alone
+     - The first statement of each net, on its ``+ ROUTED`` line, was left
+       out, and a wire that passes over a pin counted as reaching it.
+     - Both read. A pin is reached only through a via on its M1 shape.
+   * - Changed nets held to M2 to M4
+     - The incremental session took the wires off every net whose pins
+       changed, and the router routed the taps again on M2 to M4. Ten nets
+       lost their shapes on M5 to M7.
+     - The stage writes each changed net's wiring back after the session.
+   * - Other nets held by dont_touch alone
+     - The router moved five neighbours to make way, one of them on M5 and
+       M6.
+     - The other nets' wiring is fixed as well.
+   * - Changed nets' wiring fixed whole
+     - The router added no branch to them, nine opens, and a fixed tie net
+       shut the AO22's pin B2 from access.
+     - Only the wiring above M4 is fixed, and not on the tie nets.
+   * - Layers asked of the new nets alone
+     - Three taps joined their net's M5 and M6 wiring through new V4 and V5
+       vias, 4 to 7 shapes each.
+     - Obstructions over the whole die on V4 to M9 while the router works.
+   * - Tie nets left with their tie cell alone
+     - A via and a dead end of M2 at each of two tie cells, two minimum area
+       markers.
+     - Such a net loses all its wiring.
+   * - Hold flags given back to every net
+     - The 102 tie nets of the spare groups lost their dont_touch flag, and
+       the spare check failed.
+     - The stage clears only the flags that it set.
+   * - Floorplan check on the 2.2 DEF
+     - 89.9% utilization, since the DEF holds the fill.
+     - The stage writes a view without fill for the check.
+
+RESULTS_REST
