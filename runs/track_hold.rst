@@ -167,7 +167,94 @@ nearest the mean of all sinks, then by the strongest driver.
      - ``clknet_leaf_20``, a BUFx12 with 24 loads, below ``clkbuf_4_2``
      - 318.5 ps
 
-RESULTS_CLOCK
+The router stage times both leaves before detailed routing, on the wires of
+global routing at SS. Those estimates put every ``core_clk`` pin about 12 ps
+later after the session than before it, so only the change of a leaf's own
+sinks against that shift was read: none on ``clknet_leaf_105`` and about 7 ps
+on ``clknet_leaf_20``, whose estimate routes its whole net on M2 to M4. The
+port registers stayed within 34.0 ps of the mean on those estimates. The
+project's clock check on the routed 2.2 layout then gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - ``core_clk`` skew, SS and FF (``make checks``)
+     - 53.2 ps, 34.8 ps
+     - 53.2 ps, 34.8 ps
+   * - ``core_clk`` insertion, SS and FF (``make checks``)
+     - 356.1 ps, 216.3 ps
+     - 356.1 ps, 216.3 ps
+   * - Mean arrival of the ``core_clk`` pins, SS
+     - 290.68 ps over 11,905 pins
+     - 290.69 ps over 11,907 pins
+   * - Port registers against the mean arrival (sign-off clocks)
+     - 31.8 ps, limit 36.2 ps
+     - 31.8 ps
+   * - Arrival of the new sinks, early and late, SS
+     - none
+     - 268.2 and 310.1 ps (set register), 276.8 and 319.3 ps (burst copy)
+
+Timing
+------
+
+The worst paths of the block are release 2.1's and kept their slack. On the
+endpoints that the change reaches, the slack moved as follows, at SS for
+setup and FF for hold, read with the sign-off extraction of each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Release 2.1 setup, hold
+     - Release 2.2 setup, hold
+   * - ``set_min_level_count[*]`` D, through the number 4 decode
+     - +153.7 ps, +41.2 ps
+     - +33.9 ps, +41.2 ps
+   * - ``in_packet`` D, through the header check
+     - not read
+     - +126.0 ps, +63.5 ps
+   * - the hub's ``burst_word_tags[2]`` D, through the hub gate
+     - +223.4 ps, +50.6 ps
+     - +175.7 ps, +45.9 ps
+   * - ``spare_9_1_flop0`` D, the set register
+     - (a spare)
+     - +150.6 ps, +31.9 ps
+   * - ``spare_5_2_flop0`` D, the burst copy
+     - (a spare)
+     - +223.7 ps, +27.9 ps
+
+The number 4 decode runs through three groups and lost 120 ps of the
+``set_min_level_count`` paths' margin, which is the least that the change
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup, func SS and shift SS
+     - +6.5 ps, +115.8 ps
+     - +6.5 ps, +115.8 ps
+   * - Hold, shift FF and func FF
+     - +5.7 ps, +10.5 ps
+     - +5.7 ps, +10.5 ps
+   * - Workload power, SRAM, the rest
+     - 80.72, 37.58, 43.14 mW
+     - 80.73, 37.58, 43.15 mW
+   * - Cells added, removed, moved, resized
+     - (start)
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - (start)
+     - 47 of at most 100
+   * - Frozen layers V4 to M9, ports, pins, pin order, outline, placement,
+       base layers, clock tree
+     - (start)
+     - 18 of 18 items unchanged, the two new sinks excepted
 
 Failed attempts
 ---------------
