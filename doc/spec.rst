@@ -13,7 +13,9 @@ document is the plan of record: function, number formats, timing of the loop,
 clocks, resets, floorplan and budgets. The ports, packets and what you see at
 them are in the interface specification (Witherod-BMRX interface). The
 bit-exact reference model (``model/bmrx_model.py``) implements this document,
-and where the two disagree the document is corrected first.
+and where the two disagree the document is corrected first. The model of this
+commit is release 2.1's. Release 2.2's, with ``TRACK_HOLD``, is the copy that
+``make track-hold-source`` patches from ``eco/track_hold/model.patch``.
 
 Units
 -----
