@@ -134,10 +134,16 @@ def signed(report_path, layout, layout_digest):
     return f"The layout is the one that the sign-off report ``{report_path}`` judged, with the verdict {verdict}."
 
 
+# Documents that make signoff itself writes, which leave the tree clean
+WRITTEN_BY_SIGNOFF = {"doc/lane_capture.rst", "doc/track_hold/lane_capture.rst", "doc/layout/bmrx.png",
+                      "doc/track_hold/bmrx.png", "doc/integration.rst"}
+
+
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
-    return head + ("-dirty" if status.strip() else "")
+    changed = [line[3:] for line in status.splitlines() if line.strip() and line[3:] not in WRITTEN_BY_SIGNOFF]
+    return head + ("-dirty" if changed else "")
 
 
 def arrival(flop):
