@@ -272,3 +272,32 @@ paths and the causes.
      - 0
      - 13,889
      - ``sram_pin_access.rst``
+   * - release 2.2, the ``TRACK_HOLD`` change on release 2.1's ECO layout,
+       in the working tree of commit 8f24459
+     - whole sign-off of ``signoff/bmrx_track_hold.toml``, recorded
+     - +6.5
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0
+     - 13,889
+     - ``track_hold.rst``
+   * - release 2.2 from a clean checkout of commit a79db06, after release
+       2.1 (the same layouts, byte for byte)
+     - ``make signoff``, and the release run
+     - +6.5
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0
+     - 13,889
+     - ``track_hold.rst``
+   * - release 2.2 layout, DRC seeds 1 to 35 over the windows of the change
+     - sign-off DRC alone, 10 whole decks, all 24 windows judged
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 13,889
+     - ``track_hold.rst``

@@ -307,4 +307,196 @@ with what it showed and what the next trial changed.
      - 89.9% utilization, since the DEF holds the fill.
      - The stage writes a view without fill for the check.
 
-RESULTS_REST
+Runs in the working tree
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - frozen check of the trial layout (``--only frozen``)
+     - PASS, 18 of 18 items, 47 nets rerouted
+   * - whole sign-off with the patched bench, commit 8f24459 and the cases
+       of the patch
+     - SIGNOFF PASS, 30 checks, ``--record`` renewed ``runs/signoff.csv``
+   * - an earlier whole sign-off, whose patched copy predated the cases
+     - 29 checks passed. The five planted faults changed no bench item,
+       since that copy's bench ran only release 2.1's cases, and the record
+       had no figures for the configuration. Both were put right by the run
+       above.
+   * - ``make checks``, ``make check-spares``, ``make check-floorplan`` on
+       the view without fill, ``make scan-check``, ``make reset-x-check`` on
+       the patched RTL
+     - all pass. The scan trace names ``spare_5_2_flop0`` and
+       ``spare_9_1_flop0`` as plain flops on no chain
+   * - ``make equivalence`` of the ECO netlist with the patched RTL
+     - EQUIVALENT in 77 s with the flops' register names. Without them the
+       checker worked 25 minutes with no answer and was stopped.
+   * - ``make track-hold-views``
+     - the lane report, the hand-off views with their read-back, the pin and
+       spare tables, the abstract (0 differences against release 1.2's) and
+       the picture
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran once in a fresh clone of commit a79db06, with an empty
+``build/``, and ended with exit 0 after 1 hour 37 minutes on eight cores of
+this machine, while CI and DRC seeds used the others. It built release 2.1
+and signed it as before, then release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 2.1
+     - Release 2.2
+   * - Layout
+     - ECO DEF SHA-256 ``a221b28605b3``, as release 2.1's clean run
+     - DEF SHA-256 ``c66d115110aa``, as the working tree's
+   * - Whole sign-off
+     - SIGNOFF PASS, 29 checks, the record compared (18 figures), 7 of 7
+       planted faults
+     - SIGNOFF PASS, 30 checks, the record compared (18 figures), 5 of 5
+       planted faults, frozen 18 of 18 items
+   * - Frozen check of the trial layout
+     - (no change)
+     - PASS, 18 of 18 items
+   * - Clocks and lane capture (``make checks``)
+     - 30 passed
+     - 30 passed
+   * - Utilization and SLVT (``make checks``)
+     - 3 passed, 67.9%, SLVT 25.0%
+     - 3 passed, 67.9%, SLVT 25.0%
+   * - Spares (``make check-spares``)
+     - 6 passed
+     - 7 passed, 22 listed spares used
+   * - Floorplan and scan on the placed layout, or the view without fill
+     - 53 passed
+     - 53 passed
+   * - Scan shift through the netlist
+     - PASS, 11 chains
+     - PASS, 11 chains, the two used flops on none
+   * - Four-state reset run
+     - 7 outputs known, the decision stream idle
+     - the same, on the patched RTL
+   * - Skid entry and store window proofs
+     - proved by k-induction
+     - not run on the patched RTL, whose burst controller adds two
+       registers beside the proved window
+   * - Equivalence of the netlist with its RTL
+     - EQUIVALENT
+     - EQUIVALENT, the patched RTL
+   * - Abstract against release 1.2's
+     - PASS
+     - PASS, 0 differences in the outline and 191 pins
+   * - Nets table and plan tables
+     - (none)
+     - equal to the committed tables
+
+The sign-off's RTL check notes, on both layouts, that about 210 of 38,370
+compare points rest on 20,000 random cycles rather than a proof. The run
+left the pictures and the pin and spare tables as committed, and rewrote
+the commit lines of the two lane reports. The 2.2 lane report named the tree
+dirty, because the 2.1 report written just before it had changed the
+checkout. It was written again in the same checkout, with the 2.1 report set
+aside, from the same layout and extraction, and now names commit a79db06,
+as the 2.1 report does. Both are committed from that checkout.
+
+Release run
+-----------
+
+``signoff run signoff/bmrx_track_hold.toml --release`` on the layout of that
+clean run gave SIGNOFF PASS with 30 checks, the record compared, in 1,391 s
+on eight cores. Its first attempt ended with errors in the ``sdc`` and
+``exceptions`` checks when the machine's disk ran full, and ran again whole
+once space was freed.
+
+CI
+--
+
+``.ci/run`` passed all 22 steps in a fresh clone of commit a79db06 with an
+empty ``HOME``, in 2,046 s on seven cores while the clean run used the other
+eight. The release 2.2 steps took 30 s (patched bench), 123 s (the clock
+report that the plan reads, the plan, the change and the nets table) and
+107 s (frozen check). The run took longer than the 1,086 to 1,350 s of
+release 2.1's CI runs, which ran beside less work.
+
+DRC windows of the change
+-------------------------
+
+The sign-off's DRC deck judges a draw of 74 of the die's 368 windows of
+about 10 um, by seed. ``scripts/eco_windows.py`` finds the 24 windows that
+hold wiring or a via that the 2.2 DEF has and release 2.1's lacks, and
+which of them a run's window files cover. The command
+``signoff run signoff/bmrx_track_hold.toml --only drc --seed N -j 2`` ran
+on the 2.2 layout with one seed after another. A run whose draw held no
+window of the change that was not judged already, or claimed by a run still
+going, was stopped once its draw was written, before the deck.
+
+The windows are given as (column, row) of the grid, column 0 at the west
+edge and row 0 at the south edge. (17, 10) holds the header check's pin in
+the burst controller's north part, (11, 4) to (13, 5) the hub gate and the
+burst copy, and the rest the decode, the set register and the two long nets
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows of the change in its draw
+     - First judged by this seed
+     - Deck
+   * - 0 (the working-tree sign-off)
+     - (11, 4), (12, 3), (12, 4), (12, 5), (13, 3), (14, 4), (15, 3), (17, 3), (17, 4)
+     - all nine
+     - pass
+   * - 1
+     - (11, 5), (13, 4), (14, 3), (14, 4), (18, 3), (19, 2), (20, 1)
+     - (11, 5), (14, 3), (20, 1)
+     - pass
+   * - 2
+     - (12, 4), (12, 5), (15, 3), (15, 4), (20, 1)
+     - (20, 1)
+     - pass
+   * - 3
+     - (12, 3), (12, 5), (13, 3), (13, 4), (15, 4), (16, 4), (17, 4), (18, 3), (19, 2)
+     - (13, 4), (15, 4), (16, 4), (18, 3), (19, 2)
+     - pass
+   * - 5
+     - (12, 5), (18, 3), (19, 2), (19, 3)
+     - (19, 3)
+     - pass
+   * - 6
+     - (11, 4), (12, 3), (12, 4), (12, 5), (14, 3), (16, 3), (17, 10), (19, 3)
+     - (16, 3), (17, 10)
+     - pass
+   * - 7
+     - (12, 3), (12, 4), (13, 4), (15, 3), (15, 4), (16, 3)
+     - (16, 3)
+     - pass
+   * - 8
+     - (12, 5), (13, 4), (15, 3), (16, 3), (16, 4), (17, 3), (21, 1), (21, 2)
+     - (21, 1), (21, 2)
+     - pass
+   * - 9
+     - (12, 3), (13, 4), (15, 4), (20, 2)
+     - (20, 2)
+     - pass
+   * - 24
+     - (11, 5), (14, 4), (15, 3), (15, 4), (17, 3), (17, 4), (17, 10), (19, 1), (19, 2), (21, 1), (21, 2)
+     - (19, 1)
+     - pass
+
+Seeds 4 and 10 to 35, but for 24, drew no window of the change that was
+not judged or claimed, and were stopped before the deck. Seed 6 and 7 both
+ran the deck for (16, 3), since 7 was decided before 6's claim was saved.
+
+All 24 windows that hold new wiring of the change were judged, by the
+sign-off run's seed 0 and nine more seeds, and every deck passed with no
+marker beyond a stock block. A full disk of the machine ended the runs of
+the seeds after 35 before their draws were written, and ended seed 24's
+first deck, so seed 24 ran the deck again alone and passed. Those runs are
+not counted. The two SRAM pin-edge windows that no seed of release 2.1 drew
+hold no wiring of the change.
