@@ -223,8 +223,7 @@ signoff-run: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
 
 # Whole sign-off from the sources: layout to GDS, extraction, ECO, the
-# sign-off run on the repaired layout and the project's own checks, then
-# release 2.2's change on that layout with its sign-off, checks and views
+# sign-off run on the repaired layout, the project's own checks and the views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -244,7 +243,6 @@ signoff:
 	$(MAKE) handoff pin-table spare-table
 	$(MAKE) check-abstract
 	$(MAKE) image LAYOUT=eco
-	$(MAKE) track-hold-signoff SIGNOFF_OUT=build/signoff_slack
 signoff-slack: $(LAYOUT_DEF)
 	signoff run signoff/bmrx.toml -D layout=$(LAYOUT) --only slack,electrical --out $(SIGNOFF_OUT)_slack -j $(NUM_CORES)
 
@@ -341,6 +339,3 @@ include flow/bmrx/handoff.mk
 
 # Power tables before and after a change
 include flow/bmrx/power.mk
-
-# Release 2.2, the parameter TRACK_HOLD as a metal-only change on release 2.1
-include eco/track_hold/source.mk

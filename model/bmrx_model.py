@@ -38,8 +38,13 @@ STEP_PREAMBLE = 1
 STEP_TRACK = 2
 REL_SHIFT = 3
 MIN_LEVEL_COUNT = 4
-PARAMETER_WIDTHS = (16, 4, 4, 3, 16)
-PARAMETER_RESETS = (64, 0, 3, 3, 16)
+TRACK_HOLD = 5
+PARAMETER_WIDTHS = (16, 4, 4, 3, 16, 1)
+PARAMETER_RESETS = (64, 0, 3, 3, 16, 0)
+
+# Parameter count of each release
+# Release 2.2 adds TRACK_HOLD, which release 2.1 drops as an unknown number.
+RELEASE_PARAMETERS = {"2.1": 5, "2.2": 6}
 
 EVENT_CONFIG = 0
 EVENT_RESET = 1
@@ -411,6 +416,7 @@ class Burst:
         self.step_track = parameters[STEP_TRACK]
         self.rel_shift = parameters[REL_SHIFT]
         self.min_level_count = parameters[MIN_LEVEL_COUNT]
+        self.track_hold = parameters[TRACK_HOLD] if len(parameters) > TRACK_HOLD else 0
         self.index = 0
         self.accumulators = []
         self.means = []
@@ -430,6 +436,10 @@ class Burst:
     def running(self):
         return not self.cut and self.index < self.length
 
+    def holds(self, index):
+        """A burst with TRACK_HOLD makes no kernel update from word P on."""
+        return bool(self.track_hold) and index >= self.preamble_words
+
 
 class BlockModel:
     # Lanes whose write side the core reset clears
@@ -439,14 +449,18 @@ class BlockModel:
     # Timings that a case pins to its run's settings, or every corner
     lane_timings = None
 
-    def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half"):
+    def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half", release="2.2"):
         if not 3 <= kernel_span <= 6:
             raise ValueError("KERNEL_SPAN must be 3 to 6")
         if record_rule not in RECORD_RULES:
             raise ValueError(f"record_rule must be one of {', '.join(RECORD_RULES)}")
+        if release not in RELEASE_PARAMETERS:
+            raise ValueError(f"release must be one of {', '.join(RELEASE_PARAMETERS)}")
         self.kernel_span = kernel_span
         self.loop_words = loop_words
         self.record_rule = record_rule
+        self.release = release
+        self.parameter_count = RELEASE_PARAMETERS[release]
         self.sram = {}
         self.expected = []
         self.trace = []
@@ -457,7 +471,7 @@ class BlockModel:
     def reset_core(self):
         self.kept_store = set()
         self.packet = []
-        self.parameters = list(PARAMETER_RESETS)
+        self.parameters = list(PARAMETER_RESETS[:self.parameter_count])
         self.word_time = 0
         self.read_count = 0
         self.queue = []
@@ -526,7 +540,7 @@ class BlockModel:
             self.trace.append((lane_word, "clear_onu", onu))
         elif opcode == SET_PARAM:
             number = (argument >> 8) & 0xFF
-            if number >= len(PARAMETER_WIDTHS):
+            if number >= self.parameter_count:
                 self.trace.append((lane_word, "discard", "unknown parameter"))
                 return
             if self.live is not None and self.live.running():
@@ -777,8 +791,11 @@ class BlockModel:
             reliabilities.append(reliability)
 
         # Queue the gradient for the hub
+        # A held burst's words from word P on make no update, so no clamp of theirs sets the saturation flag.
+        # The gradients of its preamble words still reach the accumulators after word P.
         shift = burst.step_preamble if index < burst.preamble_words else burst.step_track
-        self.pending.append((count, burst, self.gradient(errors, regressors, shift)))
+        if not burst.holds(index):
+            self.pending.append((count, burst, self.gradient(errors, regressors, shift)))
 
         self.decision_out(burst, index, decisions, reliabilities, note)
         burst.index += 1
@@ -891,7 +908,7 @@ class BlockModel:
 
         # Check that the expected stream holds at every other timing
         for other in others:
-            model = type(self)(self.kernel_span, self.loop_words, self.record_rule)
+            model = type(self)(self.kernel_span, self.loop_words, self.record_rule, release=self.release)
             seen = model.run(lane_words, events, notes, other)
             problem = stream_problem(self.expected, seen)
             if problem:

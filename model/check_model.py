@@ -8,9 +8,10 @@ import sys
 sys.dont_write_bytecode = True
 
 import bmrx_model
-from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, RECORD_RULES,
-                        RESET_CORE, BlockModel, decay_count, default_snapshot, divide_toward_zero, lane_align,
-                        pack_snapshot, sat, stream_problem, symbol_error_rate, unpack_snapshot, update_record)
+from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, MIN_LEVEL_COUNT,
+                        PARAMETER_RESETS, RECORD_RULES, RESET_CORE, SET_PARAM, TRACK_HOLD, BlockModel, decay_count,
+                        default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat, stream_problem,
+                        symbol_error_rate, unpack_snapshot, update_record)
 import make_cases
 
 RATE_LIMIT = 1e-3
@@ -200,6 +201,51 @@ def check_edge_resets():
         check(kept != reference, f"keeping the words up to edge {edge} of the reset at lane word {due} changes the stream")
 
 
+def check_track_hold(model_options):
+    # Decode TRACK_HOLD as the specification of release 2.2 gives it, and drop it in release 2.1
+    def parameters_after(writes, release="2.2", reset_after=None):
+        model = BlockModel(release=release)
+        for index, (number, value) in enumerate(writes):
+            if index == reset_after:
+                model.reset_event(RESET_CORE, 0)
+            model.configuration_word((SET_PARAM << 24) | (number << 8), 1, 0, 0)
+            model.configuration_word(value, 0, 1, 0)
+        return model.parameters
+
+    resets = list(PARAMETER_RESETS)
+    check(resets[TRACK_HOLD] == 0 and len(resets) == 6, "TRACK_HOLD is parameter 5 with reset value 0")
+    check(parameters_after([(TRACK_HOLD, 0xFF01)]) == resets[:TRACK_HOLD] + [1],
+          "a write of number 5 with value 0xFF01 takes bit 0 alone and changes no other parameter")
+    check(parameters_after([(TRACK_HOLD, 1), (TRACK_HOLD, 0xFFFE)]) == resets,
+          "a write of number 5 with value 0xFFFE clears TRACK_HOLD")
+    check(parameters_after([(6, 0xFFFF), (7, 0xFFFF)]) == resets, "writes of numbers 6 and 7 are dropped whole")
+    check(parameters_after([(TRACK_HOLD, 1), (MIN_LEVEL_COUNT, 16)], reset_after=1) == resets,
+          "a core reset returns TRACK_HOLD to 0")
+    check(parameters_after([(TRACK_HOLD, 1)], release="2.1") == resets[:TRACK_HOLD],
+          "release 2.1 drops a write of number 5 whole")
+
+    # Each release 2.2 case shows the faults that it targets, among them release 2.1 itself
+    rule = model_options["record_rule"]
+    for case_function in make_cases.HOLD_CASES:
+        name = case_function.__name__[len("case_"):]
+        _, model, expected = make_cases.build(case_function, model_options)
+        if case_function is make_cases.case_hold_clamp:
+            try:
+                print(f"     {make_cases.check_hold_clamp(model)}")
+                clamped = True
+            except ValueError as error:
+                print(f"     {error}")
+                clamped = False
+            check(clamped, "hold_clamp: the tracking burst clamps and the held burst is stored")
+        try:
+            print(f"     {make_cases.check_faults(case_function, rule, expected)}")
+            shown = True
+        except ValueError as error:
+            print(f"     {error}")
+            shown = False
+        check(shown, f"{name}: each of its {len(make_cases.CASE_FAULTS[name])} faults changes the stream")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop-words", type=int, default=LOOP_WORDS)
@@ -226,6 +272,8 @@ def main():
     check_wrong_settings()
     print("checking that the words before each edge reset decide the stream", flush=True)
     check_edge_resets()
+    print("checking TRACK_HOLD and the faults that its cases show", flush=True)
+    check_track_hold(model_options)
 
     if failures:
         print(f"MODEL CHECK FAIL: {len(failures)} failed", flush=True)

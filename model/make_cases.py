@@ -11,9 +11,10 @@ sys.dont_write_bytecode = True
 
 from bmrx_model import (BIN_COUNT, BURST, CLEAR_ONU, EVENT_RESET, GROUP_BINS, KIND_BARRIER, KIND_CUT, KIND_WORD,
                         LANE_IGNORE, LANE_NUMBERS, NOP, PINNED_TIMINGS, PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT,
-                        RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK, VALID_LOW_AFTER_RESET,
-                        WRITE_ONU, RECORD_RULES, BlockModel, Snapshot, decay_count, divide_toward_zero, lane_timings,
-                        pack_snapshot, sat, signed, simulate_lanes, symbol_error_rate, update_record)
+                        RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK, TRACK_HOLD,
+                        VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel, Snapshot, decay_count,
+                        divide_toward_zero, lane_timings, pack_snapshot, sat, signed, simulate_lanes, symbol_error_rate,
+                        update_record)
 from channel import Channel, Receiver
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1087,6 +1088,211 @@ def case_level_order():
     case.idle(32)
     return case
 
+# ONUs and values of the TRACK_HOLD cases
+HOLD_ONU = 7
+HOLD_OTHER_ONU = 12
+HOLD_SEPARATOR_ONU = 3
+HOLD_WRITTEN_ONU = 20
+HOLD_HIGH_BITS = 0xFF01
+HOLD_CLEAR_BITS = 0xFFFE
+HOLD_LANE_RESET_WORD = 90
+HOLD_CLAMP_ONU = 50
+HOLD_CLAMP_PREAMBLE = 32
+HOLD_CLAMP_LENGTH = 120
+HOLD_CLAMP_CODES = (30, 34)
+HOLD_CLAMP_SNAPSHOT = snapshot_words([0, 0x7FF8, 0, 0, 0], [0, 0, 0, 0], (-288, -96, 96, 288), 0, (-192, 0, 192))
+HOLD_SNAPSHOT = snapshot_words([0x0400, 0x3800, 0x0800, 0, 0], [0x0200, 0, 0, 0], (8, 56, 104, 152), 80, (-48, 0, 48))
+
+
+# Release 2.2 cases of TRACK_HOLD
+
+# Parameter numbers above TRACK_HOLD, which release 2.2 drops whole as before
+# 13 and 0x85 end in the bits of 5, so a decode of fewer than eight bits would take them as TRACK_HOLD.
+UNKNOWN_PARAMETERS = (6, 7, 13, 0x85)
+
+
+def case_hold_store():
+    case = Case("hold_store", 121, "bursts of one ONU tracking and held over the same channel, then its next burst "
+                "from each stored snapshot")
+    # The fastest track step makes the update of each word after the preamble show, that of word P among them
+    case.start(1000000, [(STEP_TRACK, 0)])
+    case.idle(64)
+
+    # Track after the preamble, and show the stored kernel
+    # A burst of ONU 12 between the bursts of ONU 7 makes the next one load its snapshot from memory.
+    # The clear that follows comes after a burst of ONU 12, so it meets no burst of ONU 7 that has not been swapped out.
+    case.burst(HOLD_ONU, 200)
+    case.burst(HOLD_OTHER_ONU, 160)
+    case.idle(24)
+    case.burst(HOLD_ONU, 120)
+    case.burst(HOLD_OTHER_ONU, 100)
+    case.idle(48)
+
+    # Hold after the preamble from the same default snapshot over the same channel
+    due = case.word - 24
+    case.clear_onu(due, HOLD_ONU)
+    case.set_param(due, TRACK_HOLD, 1)
+    case.idle(48)
+    case.burst(HOLD_ONU, 200)
+    case.burst(HOLD_OTHER_ONU, 160)
+    case.idle(48)
+
+    # Track again from the stored held kernel
+    # Its first words use that kernel as stored, before the first update of their own burst reaches them.
+    due = case.word - 24
+    case.set_param(due, TRACK_HOLD, 0)
+    case.idle(48)
+    case.burst(HOLD_ONU, 120)
+    case.idle(32)
+    return case
+
+
+def case_hold_zero():
+    case = Case("hold_zero", 122, "held bursts with no preamble, which make no kernel update from word 0 on")
+    case.start(1010000, [(PREAMBLE_WORDS, 0), (TRACK_HOLD, 1)])
+    case.write_onu(case.word, HOLD_WRITTEN_ONU, HOLD_SNAPSHOT)
+    case.idle(64)
+
+    # Hold from word 0, from the default snapshot and from a written one
+    case.burst(HOLD_ONU, 120)
+    case.idle(24)
+    case.burst(HOLD_WRITTEN_ONU, 120)
+    case.idle(48)
+
+    # Track with no preamble over the same channels, for comparison
+    due = case.word - 24
+    case.set_param(due, TRACK_HOLD, 0)
+    case.idle(48)
+    case.burst(HOLD_ONU, 120)
+    case.idle(24)
+    case.burst(HOLD_WRITTEN_ONU, 120)
+    case.idle(32)
+    return case
+
+
+def case_hold_params():
+    case = Case("hold_params", 123, "a TRACK_HOLD write with higher value bits before a store decided by "
+                "MIN_LEVEL_COUNT, and parameters 6 and 7 dropped whole")
+    # Hold with higher value bits set
+    # Only bit 0 is taken. A write that also reached MIN_LEVEL_COUNT would set it to 0xFF01, so the first burst of
+    # ONU 12 would not be stored, and its next burst would start from the default snapshot.
+    case.start(1020000, [(TRACK_HOLD, HOLD_HIGH_BITS)])
+    case.idle(64)
+    case.burst(HOLD_OTHER_ONU, 200)
+    case.burst(HOLD_SEPARATOR_ONU, 160)
+    case.idle(24)
+    case.burst(HOLD_OTHER_ONU, 120)
+    case.idle(48)
+
+    # Clear TRACK_HOLD by a value whose bit 0 is clear, then drop parameters 6, 7, 13 and 0x85 of 0xFFFF
+    # Either taken as TRACK_HOLD would hold the next burst of ONU 12, and either taken as MIN_LEVEL_COUNT would keep
+    # it from being stored, so that the burst after it would start from the held store before it.
+    due = case.word - 24
+    case.set_param(due, TRACK_HOLD, HOLD_CLEAR_BITS)
+    for number in UNKNOWN_PARAMETERS:
+        case.set_param(due, number, 0xFFFF)
+    case.idle(48)
+    case.burst(HOLD_OTHER_ONU, 200)
+    case.burst(HOLD_SEPARATOR_ONU, 160)
+    case.idle(24)
+    case.burst(HOLD_OTHER_ONU, 120)
+    case.idle(32)
+    return case
+
+
+def case_hold_resets():
+    case = Case("hold_resets", 124, "a core reset that returns TRACK_HOLD to 0, a TRACK_HOLD write in the first cycle "
+                "after a core reset, and a lane reset in a held burst")
+    # The fastest track step makes a burst that tracks where it should hold, or holds where it should track, show
+    # from its first words after the preamble. A core reset returns STEP_TRACK to 3, so it is set again after each.
+    case.start(1030000, [(TRACK_HOLD, 1), (STEP_TRACK, 0)])
+    case.idle(64)
+    case.burst(HOLD_ONU, 120)
+    case.idle(32)
+
+    # Return TRACK_HOLD to 0 by a core reset in a quiet stretch, so the next burst tracks
+    due = case.word
+    case.reset(due, RESET_CORE_ONLY, 8)
+    case.low(64)
+    case.set_time(due + CORE_RESET_PACKET_DELAY, 1031000)
+    case.set_param(due + 16, STEP_TRACK, 0)
+    case.idle(64)
+    case.burst(HOLD_ONU, 120)
+    case.idle(32)
+
+    # Write TRACK_HOLD in the first cycle with cfg_ready high after a core reset, so the next burst holds
+    due = case.word
+    case.reset(due, RESET_CORE_ONLY, 8)
+    case.low(64)
+    case.set_param(due + CORE_RESET_PACKET_DELAY, TRACK_HOLD, 1)
+    case.set_param(due + 16, STEP_TRACK, 0)
+    case.set_time(due + 16, 1032000)
+    case.idle(64)
+    case.burst(HOLD_ONU, 120)
+    case.idle(20)
+
+    # Reset lane 0 in a held burst after its preamble, which cuts the burst and keeps TRACK_HOLD
+    start_word, _ = case.burst(HOLD_OTHER_ONU, 120)
+    due = start_word + HOLD_LANE_RESET_WORD
+    case.cut_back(due + VALID_AFTER_RESET)
+    case.reset(due, 0x2, 8)
+    case.low(64)
+    case.set_time(due + 16, 1033000)
+    case.idle(64)
+    case.burst(HOLD_OTHER_ONU, 120)
+    case.idle(32)
+    return case
+
+
+
+def case_hold_clamp():
+    case = Case("hold_clamp", 125, "a burst whose updates after the preamble clamp, tracking and held")
+    # Keep the kernel next to the clamp through the preamble
+    # The slowest preamble step moves each accumulator by at most 9 per word, within the written kernel's margin of
+    # 2,047 to the clamp of h_1.
+    case.start(1040000, [(PREAMBLE_WORDS, HOLD_CLAMP_PREAMBLE), (STEP_PREAMBLE, 15), (STEP_TRACK, 0)])
+    case.write_onu(case.word, HOLD_CLAMP_ONU, HOLD_CLAMP_SNAPSHOT)
+    case.idle(64)
+    codes = random.Random(1251)
+
+    # Send two levels close to the middle after the preamble
+    # The decisions take them for the inner levels, whose targets lie about three times as far out, so every update
+    # after the preamble raises h_1, and the first one clamps it. A hold that took word P would clamp too.
+    def quiet_burst():
+        start_word, _ = case.burst(HOLD_CLAMP_ONU, HOLD_CLAMP_LENGTH)
+        for word in range(HOLD_CLAMP_PREAMBLE, HOLD_CLAMP_LENGTH):
+            case.force_codes(start_word + word, 0, [codes.choice(HOLD_CLAMP_CODES) for _ in range(9)])
+
+    # Track, clamp and so not store, then hold and store
+    quiet_burst()
+    case.burst(HOLD_SEPARATOR_ONU, 100)
+    case.idle(48)
+    due = case.word - 24
+    case.set_param(due, TRACK_HOLD, 1)
+    case.write_onu(due, HOLD_CLAMP_ONU, HOLD_CLAMP_SNAPSHOT)
+    case.idle(48)
+    quiet_burst()
+    case.burst(HOLD_SEPARATOR_ONU, 100)
+    case.idle(48)
+
+    # Show the held store in a tracking burst of the ONU's own channel
+    due = case.word - 24
+    case.set_param(due, TRACK_HOLD, 0)
+    case.idle(48)
+    case.burst(HOLD_CLAMP_ONU, 100)
+    case.idle(32)
+    return case
+
+
+def check_hold_clamp(model):
+    """The tracking burst of the hold_clamp case clamps and is not stored, and the held one is stored."""
+    reasons = [details[5] for _, kind, details in model.trace
+               if kind == "start" and details[4] == HOLD_CLAMP_ONU]
+    if reasons[:2] != ["saturation", "stored"]:
+        raise ValueError(f"hold_clamp: the bursts of ONU {HOLD_CLAMP_ONU} end as {reasons}, not as saturation and "
+                         "stored")
+    return f"checked hold_clamp: the tracking burst of ONU {HOLD_CLAMP_ONU} clamps, and the held one is stored"
+
 
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges,
@@ -1094,7 +1300,12 @@ CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, ca
 
 # Cases that only a rule other than release 1.1's gives
 RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start,
-                                  case_swap_clear, case_swap_write, case_ignore_period, case_level_order)}
+                                  case_swap_clear, case_swap_write, case_ignore_period, case_level_order,
+                                  case_hold_store, case_hold_zero, case_hold_params, case_hold_resets,
+                                  case_hold_clamp)}
+
+# Cases of release 2.2's TRACK_HOLD
+HOLD_CASES = (case_hold_store, case_hold_zero, case_hold_params, case_hold_resets, case_hold_clamp)
 
 # Cases whose record rule the generator checks
 RECORD_CASES = (case_record_decay,)
@@ -1299,6 +1510,8 @@ class FaultVariant(BlockModel):
     fault = None
 
     def __init__(self, *arguments, **options):
+        if self.fault == "release 2.1":
+            options["release"] = "2.1"
         super().__init__(*arguments, **options)
         self.output = 0
         self.stored_at = {}
@@ -1341,8 +1554,78 @@ class FaultVariant(BlockModel):
             if self.swap_zeroing:
                 self.zero_record(old_onu)
 
+        # Hold over the wrong words of the burst
+        burst = self.live
+        if self.fault == "hold ignored":
+            burst.holds = lambda index: False
+        elif self.fault == "hold in preamble":
+            burst.holds = lambda index: bool(burst.track_hold)
+        elif self.fault == "hold late":
+            burst.holds = lambda index: bool(burst.track_hold) and index >= burst.preamble_words + 1
+        elif self.fault == "no hold without preamble":
+            burst.holds = lambda index: bool(burst.track_hold) and index >= burst.preamble_words > 0
+        elif self.fault == "hold drops preamble in flight":
+            burst.holds = lambda index: bool(burst.track_hold) and index >= burst.preamble_words - self.loop_words + 1
+        elif self.fault == "held clamp flags":
+            burst.holds = lambda index: False
+        burst.first_count = self.read_count - 1
+
+    # Held words whose updates are dropped but still set the saturation flag where they would clamp
+    def deliver_gradients(self, limit):
+        if self.fault != "held clamp flags":
+            super().deliver_gradients(limit)
+            return
+        kept = []
+        for count, burst, gradient in self.pending:
+            if count > limit:
+                kept.append((count, burst, gradient))
+            elif burst.track_hold and count - burst.first_count >= burst.preamble_words:
+                if any(sat(value - g, 24) != value - g for value, g in zip(burst.accumulators, gradient)):
+                    burst.saturated = True
+            else:
+                self.accumulate(burst, gradient)
+        self.pending = kept
+
+    # TRACK_HOLD kept by a core reset
+    def reset_core(self):
+        parameters = getattr(self, "parameters", None)
+        super().reset_core()
+        self.packets_since_reset = 0
+        if self.fault == "core reset keeps hold" and parameters is not None:
+            self.parameters[TRACK_HOLD] = parameters[TRACK_HOLD]
+
+    # TRACK_HOLD cleared by a lane reset
+    def reset_event(self, mask, lane_word):
+        super().reset_event(mask, lane_word)
+        if self.fault == "lane reset clears hold" and mask & ~RESET_CORE_ONLY:
+            self.parameters[TRACK_HOLD] = 0
+
     def execute(self, packet, lane_word):
+        # Parameter decodes of TRACK_HOLD and its neighbours
+        # A fault acts after the block's own decode, on the parameters that it wrote or left.
+        opcode = packet[0] >> 24
+        number = (packet[0] >> 8) & 0xFF
+        held = self.parameters[TRACK_HOLD] if len(self.parameters) > TRACK_HOLD else None
+        first_after_reset = self.packets_since_reset == 0
+        self.packets_since_reset += 1
         super().execute(packet, lane_word)
+        if opcode == SET_PARAM and self.fault:
+            value = packet[1]
+            if number == TRACK_HOLD and self.fault in ("5 as level count", "5 for level count only"):
+                self.parameters[MIN_LEVEL_COUNT] = value & 0xFFFF
+                if self.fault == "5 for level count only":
+                    self.parameters[TRACK_HOLD] = held
+            if number == TRACK_HOLD and self.fault == "hold any bit":
+                self.parameters[TRACK_HOLD] = int(value & 0xFFFF != 0)
+            if number == TRACK_HOLD and self.fault == "hold lost after core reset" and first_after_reset:
+                self.parameters[TRACK_HOLD] = held
+            if number & 7 == TRACK_HOLD and self.fault == "number of three bits":
+                self.parameters[TRACK_HOLD] = value & 1
+            for unknown in UNKNOWN_PARAMETERS:
+                if number == unknown and self.fault == f"{unknown} as hold":
+                    self.parameters[TRACK_HOLD] = value & 1
+                if number == unknown and self.fault == f"{unknown} as level count":
+                    self.parameters[MIN_LEVEL_COUNT] = value & 0xFFFF
         onu = (packet[0] >> 16) & 0xFF
         if self.fault == "store after clear" and packet[0] >> 24 == CLEAR_ONU:
             if lane_word - self.stored_at.get(onu, -100) < 8:
@@ -1434,6 +1717,39 @@ CASE_FAULTS = {
     "swap_write": tuple((f"staging {n}", f"a record of ONU {SWAP_STORED_ONU} zeroed by write {n} of ONU "
                          f"{SWAP_NEXT_ONU} before its store") for n in range(1, SWAP_OFFSETS + 1)),
     "level_order": tuple((f"exchange {n}", f"a boundary sort that skips exchange {n}") for n in (1, 2, 3)),
+    "hold_store": (("hold ignored", "a TRACK_HOLD that holds no word"),
+                   ("hold in preamble", "a hold taken in the preamble too"),
+                   ("hold late", "a hold that starts one word after word P"),
+                   ("hold drops preamble in flight",
+                    "a hold that also drops the preamble's updates in flight at word P"),
+                   ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
+    "hold_zero": (("hold ignored", "a TRACK_HOLD that holds no word"),
+                  ("hold late", "a hold that starts one word after word P"),
+                  ("no hold without preamble", "a hold that never starts when PREAMBLE_WORDS is 0"),
+                  ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
+    "hold_params": (("5 as level count", "a SET_PARAM of number 5 that also writes MIN_LEVEL_COUNT"),
+                    ("5 for level count only", "a SET_PARAM of number 5 that writes MIN_LEVEL_COUNT alone"),
+                    ("hold any bit", "a TRACK_HOLD that any value bit sets"),
+                    ("6 as hold", "a SET_PARAM of number 6 taken as TRACK_HOLD"),
+                    ("7 as hold", "a SET_PARAM of number 7 taken as TRACK_HOLD"),
+                    ("6 as level count", "a SET_PARAM of number 6 taken as MIN_LEVEL_COUNT"),
+                    ("7 as level count", "a SET_PARAM of number 7 taken as MIN_LEVEL_COUNT"),
+                    ("number of three bits", "a parameter number decoded from its low three bits"),
+                    ("hold ignored", "a TRACK_HOLD that holds no word"),
+                    ("hold in preamble", "a hold taken in the preamble too"),
+                    ("hold late", "a hold that starts one word after word P"),
+                    ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
+    "hold_clamp": (("hold ignored", "a TRACK_HOLD that holds no word"),
+                   ("hold late", "a hold that starts one word after word P"),
+                   ("held clamp flags", "held words whose dropped updates still set the saturation flag"),
+                   ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
+    "hold_resets": (("core reset keeps hold", "a core reset that leaves TRACK_HOLD as it was"),
+                    ("lane reset clears hold", "a lane reset that clears TRACK_HOLD"),
+                    ("hold lost after core reset", "a TRACK_HOLD write lost in the first cycle after a core reset"),
+                    ("hold ignored", "a TRACK_HOLD that holds no word"),
+                    ("hold in preamble", "a hold taken in the preamble too"),
+                    ("hold late", "a hold that starts one word after word P"),
+                    ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
 }
 
 
@@ -1580,6 +1896,8 @@ def main(arguments=None):
             print(check_record_rule(case_function, options.rule, model, expected), flush=True)
         if case_function is case_level_order:
             print(check_exchanges(case_function, options.rule, expected), flush=True)
+        if case_function is case_hold_clamp:
+            print(check_hold_clamp(model), flush=True)
         if case_function.__name__[len("case_"):] in CASE_FAULTS:
             print(check_faults(case_function, options.rule, expected), flush=True)
         if case_function is case_core_reset_ignore:

@@ -120,6 +120,7 @@ module bmrx #(
     logic [3:0]   step_track;
     logic [2:0]   rel_shift;
     logic [15:0]  min_level_count;
+    logic         track_hold;
     logic         tag_burst_word;
     logic         tag_first;
     logic         tag_last;
@@ -176,6 +177,7 @@ module bmrx #(
         .step_track          (step_track),
         .rel_shift           (rel_shift),
         .min_level_count     (min_level_count),
+        .track_hold          (track_hold),
         .tag_burst_word      (tag_burst_word),
         .tag_first           (tag_first),
         .tag_last            (tag_last),
@@ -485,6 +487,8 @@ module bmrx #(
         .clock_enable        (clock_enable),
         .slice_gradients     (slice_gradients),
         .tag_burst_word      (tag_burst_word),
+        .tag_preamble        (tag_preamble),
+        .track_hold          (track_hold),
         .tag_parity          (tag_parity),
         .swap                (swap),
         .swap_load           (swap_load),

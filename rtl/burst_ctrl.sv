@@ -20,6 +20,7 @@ module burst_ctrl #(
     output logic [3:0]   step_track,
     output logic [2:0]   rel_shift,
     output logic [15:0]  min_level_count,
+    output logic         track_hold,
     output logic         tag_burst_word,
     output logic         tag_first,
     output logic         tag_last,
@@ -61,7 +62,7 @@ module burst_ctrl #(
     localparam logic [7:0] OPCODE_CLEAR_ONU = 8'h04;
     localparam logic [7:0] OPCODE_SET_PARAM = 8'h05;
 
-    localparam logic [7:0] PARAM_LAST = 8'd4;
+    localparam logic [7:0] PARAM_LAST = 8'd5;
     localparam logic [15:0] MIN_BURST = 16'd16;
     localparam logic [32:0] MIN_LEAD = 33'd16;
 
@@ -262,6 +263,7 @@ module burst_ctrl #(
     logic [3:0]  set_step_track;
     logic [2:0]  set_rel_shift;
     logic [15:0] set_min_level_count;
+    logic        set_track_hold;
 
     // Set the parameters
     always_ff @(posedge clk) begin
@@ -271,13 +273,16 @@ module burst_ctrl #(
             set_step_track <= 4'd3;
             set_rel_shift <= 3'd3;
             set_min_level_count <= 16'd16;
+            set_track_hold <= 1'b0;
         end else if (run_set_param) begin
             case (packet_argument[15:8])
                 8'd0: set_preamble_words <= word_data[15:0];
                 8'd1: set_step_preamble <= word_data[3:0];
                 8'd2: set_step_track <= word_data[3:0];
                 8'd3: set_rel_shift <= word_data[2:0];
-                default: set_min_level_count <= word_data[15:0];
+                8'd4: set_min_level_count <= word_data[15:0];
+                8'd5: set_track_hold <= word_data[0];
+                default: ;
             endcase
         end
     end
@@ -474,6 +479,14 @@ module burst_ctrl #(
             step_track <= set_step_track;
             rel_shift <= set_rel_shift;
             min_level_count <= set_min_level_count;
+        end
+    end
+
+    // Hold the kernel after the preamble
+    // No reset: every swap writes the copy before a word of its burst reaches the hub.
+    always_ff @(posedge clk) begin
+        if (swap) begin
+            track_hold <= set_track_hold;
         end
     end
 

@@ -12,6 +12,8 @@ module dlms_hub #(
     input  logic [1583:0] slice_gradients,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic          tag_burst_word,
+    input  logic          tag_preamble,
+    input  logic          track_hold,
     input  logic          tag_parity,
     input  logic          swap,
     input  logic          swap_load,
@@ -52,6 +54,7 @@ module dlms_hub #(
 
     // Delay the word tags to stage 7
     // The tags stay on the free clock so that reset reaches them, and advance with the gated pipeline.
+    // A held burst's words after its preamble enter as no burst words, so they update nothing.
     logic [7:2] burst_word_tags;
     logic [7:2] parity_tags;
 
@@ -60,7 +63,7 @@ module dlms_hub #(
             burst_word_tags <= '0;
             parity_tags <= '0;
         end else if (clock_enable) begin
-            burst_word_tags <= {burst_word_tags[6:2], tag_burst_word};
+            burst_word_tags <= {burst_word_tags[6:2], tag_burst_word & ~(track_hold & ~tag_preamble)};
             parity_tags <= {parity_tags[6:2], tag_parity};
         end
     end

@@ -29,8 +29,6 @@ step model python3 model/check_model.py
 # Judge the bench, coverage and mutants on the RTL
 step function signoff run signoff/bmrx.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Build release 2.2's patched sources and cases, and judge its bench
-step track_hold_function bash -c "make track-hold-source && signoff run signoff/bmrx_track_hold.toml --only design,bench --out build/ci/track_hold_function"
 
 # Show the abstract check failing on a moved pin
 step abstract_check make check-abstract-test
@@ -79,10 +77,6 @@ step scan make scan-check SCAN_NETLIST=build/bmrx/eco.v
 
 # Prove the repaired netlist equal to the RTL
 step equivalence make equivalence EQUIVALENCE_NETLIST=build/bmrx/eco.v
-
-# Take release 2.2's change through routing on the repaired layout, and hold it to its start
-step track_hold make build/bmrx/eco_clocks_slow.tsv track-hold track-hold-nets LAYOUT=eco SIGNOFF_OUT=build/signoff_slack
-step track_hold_frozen signoff run signoff/bmrx_track_hold.toml --only frozen --out build/ci/track_hold_frozen
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

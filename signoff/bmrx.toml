@@ -1,4 +1,4 @@
-# Witherod-BMRX release 2.1 sign-off, as implemented
+# Witherod-BMRX sign-off, as implemented
 
 include = "signoff/bmrx.limits.toml"
 design = "design.json"
@@ -118,4 +118,29 @@ fails = "bench"
 # A boundary sort of the level engine without its first exchange
 [[fault]]
 patch = "tests/faults/sort_exchange.patch"
+fails = "bench"
+
+# A write of number 5 that also overwrites MIN_LEVEL_COUNT, through the default branch
+[[fault]]
+patch = "tests/faults/param5_level_count.patch"
+fails = "bench"
+
+# A hold taken in the preamble too
+[[fault]]
+patch = "tests/faults/hold_preamble.patch"
+fails = "bench"
+
+# A hold that starts one word after word P
+[[fault]]
+patch = "tests/faults/hold_late.patch"
+fails = "bench"
+
+# A core reset that leaves TRACK_HOLD as it was
+[[fault]]
+patch = "tests/faults/core_reset_hold.patch"
+fails = "bench"
+
+# A lane reset that clears TRACK_HOLD
+[[fault]]
+patch = "tests/faults/lane_reset_hold.patch"
 fails = "bench"
