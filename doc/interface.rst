@@ -280,9 +280,20 @@ Where requests meet
      - ``cfg_ready`` falls until the SRAM is free, at most four cycles
    * - a ``BURST`` entry with L below 16, or finding 16 entries waiting
      - dropped on arrival
-   * - an entry whose start is less than 16 words ahead of the word time, or
-       inside the running burst, when it becomes the next entry
+   * - an entry whose start lies before its reference time plus 16, or
+       before the end of the running burst, when it becomes the next entry
+       (the Burst map and time section of the Witherod-BMRX specification)
      - dropped
+   * - a word at or past the next entry's start, read before its burst has
+       started, after ``SET_TIME`` or a loss of alignment
+     - the entry is dropped at that word, and the entry behind it is checked
+       against that word's time
+   * - a ``BURST`` that arrives while the entries before it are being
+       dropped
+     - it is checked against the reference time of those drops, or against
+       the time of the next word read once the last of them is dropped.
+       Which one applies is free, and an entry sent by the integration notes'
+       MAC rules is kept either way.
    * - a loss of alignment or a lane reset in a burst
      - the burst is cut (see above) and not stored
    * - a core reset in a packet

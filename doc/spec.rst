@@ -266,14 +266,38 @@ target of the decided level. Each burst takes the parameters in force at its
 word 0, five in release 2.1 and six in release 2.2, and its store decision
 uses its own ``MIN_LEVEL_COUNT``.
 
+Times compare in serial-number order. A time S lies before a time T when
+(S - T) mod 2^32 is 2^31 or more, and S is at or past T otherwise. Every
+compare of a start with the word time or with the end of the running burst
+takes this order, so the burst map works across the wrap of the word time.
+
 Entries are taken in the order they arrive. The entry that follows the
 running burst is the next entry. When an entry becomes the next entry, it is
-dropped if its start is earlier than the word time plus 16 (``MIN_LEAD``), or
-earlier than the end of the running burst. The next entry is also dropped
-when a word later than its start is read before it has started, which can
-happen only after ``SET_TIME`` or a loss of alignment. An entry with L below
-16 (``MIN_BURST``) is dropped on arrival, as is an entry that finds 16 entries
-waiting, the next entry included. A dropped entry produces no output.
+dropped if its start lies before R + 16 (``MIN_LEAD``), or before the end of
+the running burst, which is that burst's start plus its length. R is the
+reference time of the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The entry becomes the next entry
+     - R
+   * - on arrival, with no entry waiting
+     - the time of the next word read
+   * - at the start of a burst
+     - the time of that burst's word 0
+   * - after a late drop of the entry before it
+     - the time of the word that dropped it
+   * - after any other drop of the entry before it
+     - the R of that entry's check
+
+So an entry that starts right after a burst of 16 words is kept, and so is
+every entry that the MAC sends by the integration notes' rules. The next
+entry is also dropped late, when a word at or past its start is read before
+its burst has started, which can happen only after ``SET_TIME`` or a loss of
+alignment. An entry with L below 16 (``MIN_BURST``) is dropped on arrival, as
+is an entry that finds 16 entries waiting, the next entry included. A dropped
+entry produces no output.
 
 Statistics
 ----------
@@ -448,8 +472,9 @@ The first word written after each rise carries the first-word flag. Words are
 written while valid is high.
 
 The core compares each synchronized write pointer with its read pointer
-(``fill``, 0 to 8). While unaligned it discards every unflagged head word. It
-starts reading when the heads of all three lanes are flagged and every fill
+(``fill``, 0 to 8). While unaligned it discards every unflagged head word,
+and the head word of every lane whose synchronized write pointer has not
+moved for 4 cycles (``LANE_STILL``). It starts reading when the heads of all three lanes are flagged and every fill
 is at least 2, so each lane keeps one word of reserve against the
 synchronizer's sampling uncertainty. A lane whose fill reaches 7 while the
 core waits discards its flagged head. Once aligned, the core reads one word
@@ -459,6 +484,12 @@ together do not agree on the flag, or when any reset is asserted. While
 unaligned, no words are read, ``dec_valid`` stays low, a burst in progress is
 cut and not stored, and the core realigns at the next rise of valid that all
 three lanes see after the ignore period.
+
+A segment that ends before the core aligned on it, because valid fell too
+soon or a lane reset cut it, is lost. Its words stay in the FIFOs with no
+rise behind them, and the ``LANE_STILL`` rule discards them within 15 cycles
+of its last word, inside the 24 lane cycles of low valid between segments,
+so they are never aligned with a later segment.
 
 Clocks
 ------
