@@ -103,8 +103,9 @@ The ADC deserializer must raise valid on all three lanes for the same word.
 After any relock or reset it must drop valid on all three lanes, keep it low
 for at least 24 lane cycles after the last of the four resets ends, and raise
 it on all three for the same word. The deserializer cannot see the block's
-resets, so the chip's reset controller must keep this rule. A shorter gap of valid is
-not allowed, because the lane FIFOs' reserve can hide it, so whether it cuts
+resets, so the chip's reset controller must keep this rule. Between any two
+segments, with or without a reset, keep valid low for at least 24 lane
+cycles. A shorter gap of valid is not allowed, because the lane FIFOs' reserve can hide it, so whether it cuts
 the burst depends on the clock phases. The first word after each rise carries the
 first-word flag inside the block, and alignment is taken from it, so it holds
 at any phase between the lane clocks and ``core_clk``.
@@ -130,6 +131,9 @@ it. The first word of a packet is its header:
    * - 15:0
      - argument, where the opcode uses one
 
+Fields that the opcode does not use, and bits 7:0 of a ``SET_PARAM``
+argument, are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -147,7 +151,9 @@ it. The first word of a packet is its header:
      - ``SET_TIME``
      - 2
      - word 1: time
-     - the next word read gets this time
+     - the next word read gets this time. While the core reads, the word
+       read in the cycle after the transfer of the packet's last word gets
+       the time, and a burst that runs then runs on by its word count.
    * - 0x02
      - ``BURST``
      - 2
@@ -253,7 +259,10 @@ While ``dec_valid`` is low every other output is 0, except for one cycle
 after a burst is cut by a loss of alignment or a reset of a lane: that cycle
 has ``dec_burst_end`` high, ``dec_valid`` low and the burst's ``dec_onu_id``,
 and tells the framer that the burst ended early. A core reset cuts a burst
-with no such cycle. Nine symbols leave the block in every cycle of a burst
+with no such cycle. Every word read before a loss of alignment or a lane
+reset is still sent, and the cut cycle follows the last of them. A core reset
+drops the words and the cut cycle still in the pipeline when the core logic
+enters reset. Nine symbols leave the block in every cycle of a burst
 once it has started, so the sustained rate is nine symbols per cycle.
 
 Where requests meet

@@ -125,7 +125,7 @@ cursor. The output sum is exact:
    y_j = sum_{k=0}^{K-1} h_k * x(j+1-k)  +  sum_{k=0}^{K-2} q_k * p(j+1-k)
 
 Output 8 of word n needs ``x(9n+9)``, which is sample 0 of word n+1. Output 0
-needs samples 5 to 8 of word n-1 (K = 5). When no word is read in the cycle
+needs samples 6 to 8 of word n-1 (K = 5). When no word is read in the cycle
 after word n, ``x(9n+9)`` is taken as 0. On the first word after alignment is
 gained, the samples of the previous word are taken as 0.
 
@@ -368,9 +368,9 @@ The snapshot is 256 bits in four macros (``u_snap0`` holds bits 63:0, up to
    * - Bits
      - Field
    * - ``16k+15 : 16k`` (k = 0 to 5)
-     - ``h_k``, slots K to 5 zero
+     - ``h_k``, slots K to 5 ignored on a write and stored as zero
    * - ``16(6+k)+15 : 16(6+k)`` (k = 0 to 4)
-     - ``q_k``, slots K-1 to 4 zero
+     - ``q_k``, slots K-1 to 4 ignored on a write and stored as zero
    * - 185:176, 195:186, 205:196, 215:206
      - level means ``m_0`` to ``m_3`` (10-bit Q4)
    * - 225:216
@@ -419,7 +419,9 @@ ONU and the ending burst qualifies for storage and has not been marked by a
 configuration write. A kept burst is still stored like any other. Its
 accumulators keep all 24 bits, its stored counts become the record that the
 store writes (``new_b``), and its live counts restart at zero, exactly as if
-the store had been written and read back.
+the store had been written and read back. A kept burst also drops the ending
+burst's gradients in flight, so its accumulators hold the updates of words
+n <= N - 8 at all 24 bits.
 
 The statistics hold the record that the store writes in their record staging
 register, which is free from the start until the next prefetch lands. The
@@ -513,9 +515,9 @@ for setup and 8 ps for hold, with 5% on-chip variation on cells and nets.
 
 The lane clocks have ``core_clk``'s frequency, as the deserializer forwards
 them, and only their phases are unknown. The lane FIFOs do no rate matching.
-A lasting frequency offset of a fraction f moves a lane's fill by one word in
-1/f words and realigns only at the next rise of valid, so it is allowed only
-where 1/f exceeds the longest burst in words.
+The lane clocks must have ``core_clk``'s frequency exactly. A lasting offset
+moves a lane's fill for as long as valid stays high, and an overflow can
+overwrite unread words before the core sees it, so no offset is allowed.
 
 Crossings
 ~~~~~~~~~
