@@ -64,7 +64,7 @@ module burst_ctrl #(
 
     localparam logic [7:0] PARAM_LAST = 8'd5;
     localparam logic [15:0] MIN_BURST = 16'd16;
-    localparam logic [32:0] MIN_LEAD = 33'd16;
+    localparam logic [31:0] MIN_LEAD = 32'd16;
 
     // Default snapshot
     // Thresholds -192, 0 and 192, offset 0, means -288, -96, 96 and 288, and h_1 of 1.0.
@@ -376,27 +376,43 @@ module burst_ctrl #(
     // Next entry
 
     logic        run_active;
-    logic [32:0] run_end;
+    logic [31:0] run_end;
     logic        fetch_landing;
     logic        prefetch_issue;
     logic        time_match;
+    logic        start_reached;
+    logic        late_drop;
     logic [31:0] promote_time;
     logic        promoting;
+    logic [31:0] lead_gap;
+    logic [31:0] end_gap;
 
-    // Hold the word time of the swap or arrival while entries are dropped in a row
+    // Take the reference time of the next check
+    // At a swap or a late drop it is the time of the word in stage 0. Outside
+    // a chain of drops it is the time of the next word read.
     assign promoting = (next_valid && !next_checked) || (!next_valid && queue_count != 5'd0);
 
     always_ff @(posedge clk) begin
-        if (swap || !promoting) begin
+        if (swap || late_drop) begin
+            promote_time <= word_time;
+        end else if (!promoting) begin
             promote_time <= word_time_next;
         end
     end
 
     // Drop an entry that starts too soon or inside the running burst
-    assign next_drop = 33'(next_start) < 33'(promote_time) + MIN_LEAD
-                       || (run_active && 33'(next_start) < run_end);
+    // Times compare in serial-number order, so a start lies before a time
+    // when bit 31 of their wrapped difference is set.
+    assign lead_gap = next_start - promote_time - MIN_LEAD;
+    assign end_gap = next_start - run_end;
+    assign next_drop = lead_gap[31] || (run_active && end_gap[31]);
     assign next_keep = next_valid && !next_checked && !next_drop;
-    assign queue_pop = queue_count != 5'd0 && (!next_valid || swap || (!next_checked && next_drop));
+
+    // Drop a checked entry late at a word at or past its start
+    assign late_drop = stage0_valid && next_valid && next_checked && start_reached && !swap;
+
+    assign queue_pop = queue_count != 5'd0
+                       && (!next_valid || swap || (!next_checked && next_drop) || late_drop);
     assign next_ready = next_valid && next_checked && next_staged;
 
     always_ff @(posedge clk) begin
@@ -410,7 +426,7 @@ module burst_ctrl #(
                 next_valid <= 1'b1;
                 next_checked <= 1'b0;
                 next_staged <= 1'b0;
-            end else if (swap || (next_valid && !next_checked && next_drop)) begin
+            end else if (swap || (next_valid && !next_checked && next_drop) || late_drop) begin
                 next_valid <= 1'b0;
                 next_checked <= 1'b0;
                 next_staged <= 1'b0;
@@ -418,7 +434,9 @@ module burst_ctrl #(
                 if (next_keep) begin
                     next_checked <= 1'b1;
                 end
-                if (fetch_landing) begin
+                // A fetch that lands after a late drop belongs to the dropped entry.
+                // The drop also holds off a prefetch in its own cycle.
+                if (fetch_landing && next_checked) begin
                     next_staged <= 1'b1;
                 end
             end
@@ -436,16 +454,26 @@ module burst_ctrl #(
         end
     end
 
-    logic [31:0] next_start_next;
+    logic        match_next;
+    logic [31:0] start_gap_next;
 
     // Compare the next word's time with the start ahead of time
-    assign next_start_next = queue_pop ? queue_entry[queue_read][47:16] : next_start;
+    // The queue pop only selects between the compares of both starts, which
+    // keeps it off them. The late drop's compare reads the held start, since
+    // an entry popped in this cycle is unchecked in the next, and adds the
+    // word count itself rather than wait for word_time_next.
+    assign match_next = queue_pop ? word_time_next == queue_entry[queue_read][47:16]
+                                  : word_time_next == next_start;
+    assign start_gap_next = run_set_time ? word_data - next_start
+                                         : word_time - next_start + 32'(stage0_valid);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             time_match <= 1'b0;
+            start_reached <= 1'b0;
         end else begin
-            time_match <= word_time_next == next_start_next;
+            time_match <= match_next;
+            start_reached <= !start_gap_next[31];
         end
     end
 
@@ -514,7 +542,7 @@ module burst_ctrl #(
             run_index <= 16'd1;
             run_final <= next_length - 16'd1;
             run_onu <= next_onu;
-            run_end <= 33'(next_start) + 33'(next_length);
+            run_end <= next_start + 32'(next_length);
         end else if (run_word) begin
             run_index <= run_index + 16'd1;
         end
@@ -553,7 +581,7 @@ module burst_ctrl #(
         end else begin
             burst_history <= {burst_history[5:0], word_in_burst};
             clock_enable <= word_in_burst || |burst_history
-                            || (word_time_next == next_start_next && next_ready);
+                            || (match_next && next_ready);
         end
     end
 
@@ -657,7 +685,7 @@ module burst_ctrl #(
     // Serve the store, then writes, then the prefetch
     assign config_issue = config_request && !store_issue;
     assign prefetch_issue = next_valid && next_checked && !next_staged && !next_fetching && !swap
-                            && !store_pending && !config_issue;
+                            && !late_drop && !store_pending && !config_issue;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

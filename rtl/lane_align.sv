@@ -18,6 +18,10 @@ module lane_align (
     // That covers the synchronizer delay, so words written during the reset are dropped too.
     localparam logic [2:0] FLUSH_CYCLES = 3'd4;
 
+    // A running segment moves the synchronized write pointer in every cycle,
+    // so a pointer that stands this long has no segment behind it.
+    localparam logic [2:0] LANE_STILL = 3'd4;
+
     logic [2:0]  lane_ready;
     logic [3:0]  write_pointer [3];
     logic [3:0]  read_pointer [3];
@@ -28,6 +32,7 @@ module lane_align (
     logic [2:0]  reserve;
     logic [2:0]  crowded;
     logic [2:0]  overflow;
+    logic [2:0]  still;
     logic [2:0]  discard;
 
     logic [2:0] flush_count;
@@ -74,6 +79,19 @@ module lane_align (
             end
         end
 
+        logic [2:0] still_count;
+
+        // Count the cycles without a write
+        always_ff @(posedge clk) begin
+            if (!lane_ready[lane] || write_binary != write_pointer[lane]) begin
+                still_count <= '0;
+            end else if (still_count != LANE_STILL) begin
+                still_count <= still_count + 3'd1;
+            end
+        end
+
+        assign still[lane] = still_count == LANE_STILL;
+
         // Measure the fill
         assign fill[lane] = write_pointer[lane] - read_pointer[lane];
         assign empty[lane] = fill[lane] == 4'd0;
@@ -95,8 +113,10 @@ module lane_align (
         assign head_flag[lane] = head[lane][18];
 
         // Discard heads while unaligned
+        // The heads of a still lane are words of a segment that ended before
+        // the core aligned on it.
         assign discard[lane] = !aligned && !flushing && lane_ready[lane] && !start && !empty[lane]
-                               && (!head_flag[lane] || crowded[lane]);
+                               && (!head_flag[lane] || crowded[lane] || still[lane]);
 
         // Advance the read pointer
         always_ff @(posedge clk) begin
