@@ -56,6 +56,7 @@ KIND_CUT = 2
 KIND_END = 3
 
 TIME_MASK = 0xFFFFFFFF
+TIME_HALF = 1 << 31
 
 DEFAULT_MEANS = (-288, -96, 96, 288)
 DEFAULT_THRESHOLDS = (-192, 0, 192)
@@ -80,6 +81,11 @@ def signed(value, bits):
     if value >> (bits - 1):
         value -= 1 << bits
     return value
+
+
+def before(start, time):
+    """Serial-number order on 32 bits: start lies before time when their difference is 2^31 or more."""
+    return (start - time) & TIME_MASK >= TIME_HALF
 
 
 def divide_toward_zero(numerator, denominator):
@@ -156,6 +162,9 @@ CROWDED_FILL = 7
 FLUSH_CYCLES = 4
 RESET_SHIFT_MAX = 6
 
+# Cycles after which an unaligned lane whose synchronized write pointer stood still discards its head
+LANE_STILL = 4
+
 # Core cycles from a lane word's capture edge to the first read decision whose fill counts it. The lane
 # clocks lie within one period of each other, so the three delays differ by one cycle at most.
 POINTER_DELAYS = (4, 5, 6)
@@ -223,7 +232,8 @@ def in_any(intervals, cycle):
     return any(begin <= cycle < end for begin, end in intervals)
 
 
-def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore_cycles=(LANE_IGNORE,) * 3):
+def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore_cycles=(LANE_IGNORE,) * 3,
+                   still_cycles=LANE_STILL, gap_reads=False):
     count = len(valids)
     cycles = count + 2 * LANE_FIFO_DEPTH + max(timing.pointer_delays)
 
@@ -291,6 +301,8 @@ def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore
     reads = []
     read_index = [0, 0, 0]
     read_epoch = [0, 0, 0]
+    pointers = [None, None, None]
+    still = [0, 0, 0]
     aligned = False
     flush_ends = [end + FLUSH_CYCLES for _, end in core_resets]
     for cycle in range(cycles):
@@ -300,6 +312,14 @@ def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore
         heads = [None, None, None]
         for lane in range(3):
             epoch, written = visible(lane, cycle)
+
+            # Count the cycles for which the synchronized write pointer stood still
+            # The count restarts in a reset of the read side, which also clears its copy of the pointer.
+            if pointers[lane] == (epoch, written) and ready[lane] and not following:
+                still[lane] += 1
+            else:
+                still[lane] = 0
+            pointers[lane] = (epoch, written)
             if not ready[lane]:
                 read_index[lane] = 0
                 read_epoch[lane] = epoch
@@ -334,8 +354,10 @@ def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore
             start = (all(ready) and all(flags) and all(fill >= RESERVE_FILL for fill in fills)
                      and all(fill < CROWDED_FILL for fill in fills))
             if not start:
+                # Discard unflagged heads, crowded flagged heads and the heads of still lanes (LANE_STILL)
                 for lane in range(3):
-                    if ready[lane] and fills[lane] and (not flags[lane] or fills[lane] >= CROWDED_FILL):
+                    stood = still_cycles is not None and still[lane] >= still_cycles
+                    if ready[lane] and fills[lane] and (not flags[lane] or fills[lane] >= CROWDED_FILL or stood):
                         read_index[lane] += 1
                 continue
             aligned = True
@@ -347,7 +369,8 @@ def simulate_lanes(valids, resets, timing, core_reset_lanes=LANE_NUMBERS, ignore
         if len(words) != 1:
             raise ValueError(f"{timing}: lanes read words {sorted(words)} together at cycle {cycle}")
         word = heads[0][0]
-        if not first and word != reads[-1][1] + 1:
+        # A fault check may let the core read through a gap, as a core without LANE_STILL does.
+        if not first and word != reads[-1][1] + 1 and not gap_reads:
             raise ValueError(f"{timing}: the core reads through a valid gap before lane word {word}")
         reads.append((cycle, word, first))
         for lane in range(3):
@@ -380,11 +403,13 @@ def check_valid_rule(valids, resets, schedule, after_resets=True):
             raise ValueError(f"lane word {word}: valid rises too soon after a reset")
 
 
-def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS, timings=None):
+def lane_align(valids, resets, core_reset_lanes=LANE_NUMBERS, timings=None, still_cycles=LANE_STILL,
+               gap_reads=False):
     """Align at every timing corner, or at the timings that a case pins to its run's settings."""
     schedules = {}
     for timing in timings or lane_timings(bool(resets)):
-        schedule = simulate_lanes(valids, resets, timing, core_reset_lanes)
+        schedule = simulate_lanes(valids, resets, timing, core_reset_lanes, still_cycles=still_cycles,
+                                  gap_reads=gap_reads)
         schedules.setdefault(schedule.key(), schedule)
     schedules = list(schedules.values())
     reference = max(schedules, key=lambda schedule: len(schedule.reads))
@@ -448,6 +473,13 @@ class BlockModel:
 
     # Timings that a case pins to its run's settings, or every corner
     lane_timings = None
+
+    # Lane alignment rule LANE_STILL, which a fault check may turn off (None)
+    lane_still_cycles = LANE_STILL
+    gap_reads = False
+
+    # Late drop of the next entry, which a fault check may turn off
+    late_drops = True
 
     def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half", release="2.2"):
         if not 3 <= kernel_span <= 6:
@@ -518,8 +550,6 @@ class BlockModel:
         if opcode == NOP:
             self.trace.append((lane_word, "nop", None))
         elif opcode == SET_TIME:
-            if self.queue:
-                raise ValueError(f"lane word {lane_word}: SET_TIME with entries waiting")
             self.word_time = packet[1] & TIME_MASK
             self.trace.append((lane_word, "set_time", packet[1]))
         elif opcode == BURST:
@@ -563,21 +593,35 @@ class BlockModel:
             return
         self.queue.append(entry)
         self.trace.append((lane_word, "entry", (entry.onu, entry.start, entry.length)))
-        self.promote_next(lane_word)
 
-    def promote_next(self, lane_word):
+        # An entry that arrives with none waiting is checked against the time of the next word read
+        self.promote_next(lane_word, self.word_time)
+
+    # Serial-number order of times, which a fault check may replace
+    def before(self, start, time):
+        return before(start, time)
+
+    def promote_next(self, lane_word, reference):
+        # Every entry dropped in a chain passes its reference time on to the entry behind it
         while self.queue and not self.head_is_next:
             entry = self.queue[0]
-            if entry.start < self.word_time + MIN_LEAD:
+            if self.before(entry.start, (reference + MIN_LEAD) & TIME_MASK):
                 self.queue.pop(0)
                 self.trace.append((lane_word, "drop", "late"))
                 continue
             live = self.live
-            if live is not None and live.running() and entry.start < live.start + live.length:
+            if live is not None and live.running() and self.before(entry.start, (live.start + live.length) & TIME_MASK):
                 self.queue.pop(0)
                 self.trace.append((lane_word, "drop", "overlap"))
                 continue
             self.head_is_next = True
+
+    def drop_passed(self, lane_word, time):
+        """Drop the next entry late at a word past its start, and check the entry behind it against that word."""
+        self.queue.pop(0)
+        self.head_is_next = False
+        self.trace.append((lane_word, "drop", "passed"))
+        self.promote_next(lane_word, time)
 
     # Burst boundary
 
@@ -607,7 +651,7 @@ class BlockModel:
                                 "record": self.update_record(burst.old_counts, burst.live_counts)}
         self.onu_valid[burst.onu] = True
 
-    def start_burst(self, lane_word):
+    def start_burst(self, lane_word, time):
         entry = self.queue.pop(0)
         self.head_is_next = False
         old = self.live
@@ -634,7 +678,13 @@ class BlockModel:
         self.live = new
         self.trace.append((lane_word, "start", (new.onu, new.start, new.length, new.kept,
                                                  old.onu if old else None, " ".join(blockers) or "stored")))
-        self.promote_next(lane_word)
+
+        # The entry behind is checked against the time of the burst's word 0
+        self.promote_next(lane_word, time)
+
+    # Reference time of the check that follows a start or a late drop at the word of this time
+    def reference_time(self, time):
+        return time
 
     def load(self, burst):
         if self.onu_valid[burst.onu]:
@@ -760,12 +810,16 @@ class BlockModel:
         previous = [0] * 9 if first else self.previous_samples
         self.previous_samples = samples
 
-        starting = self.queue and self.head_is_next and self.queue[0].start == time
+        # Start the next entry at its start, or drop it at a word past its start
+        waiting = self.queue and self.head_is_next
+        starting = waiting and self.queue[0].start == time
+        if waiting and not starting and self.late_drops and not self.before(time, self.queue[0].start):
+            self.drop_passed(lane_word, self.reference_time(time))
         if starting:
             # Gradients still in flight at the swap are dropped
             self.deliver_gradients(count - self.loop_words - 1)
             self.pending = []
-            self.start_burst(lane_word)
+            self.start_burst(lane_word, self.reference_time(time))
         else:
             self.deliver_gradients(count - self.loop_words)
 
@@ -850,7 +904,8 @@ class BlockModel:
                   for event in events if (event >> 33) & 0x7 == EVENT_RESET]
         others = []
         if schedule is None:
-            schedule, schedules = lane_align(valids, resets, self.core_reset_lanes, self.lane_timings)
+            schedule, schedules = lane_align(valids, resets, self.core_reset_lanes, self.lane_timings,
+                                             self.lane_still_cycles, self.gap_reads)
             others = [other for other in schedules if other is not schedule]
         self.read = [word in schedule.words for word in range(len(lane_words))]
         reads = schedule.reads

@@ -8,10 +8,10 @@ import sys
 sys.dont_write_bytecode = True
 
 import bmrx_model
-from bmrx_model import (KERNEL_SPAN, KIND_BARRIER, KIND_END, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS, MIN_LEVEL_COUNT,
-                        PARAMETER_RESETS, RECORD_RULES, RESET_CORE, SET_PARAM, TRACK_HOLD, BlockModel, decay_count,
-                        default_snapshot, divide_toward_zero, lane_align, pack_snapshot, sat, stream_problem,
-                        symbol_error_rate, unpack_snapshot, update_record)
+from bmrx_model import (BURST, KERNEL_SPAN, KIND_BARRIER, KIND_END, LANE_STILL, LOOP_BOUND, LOOP_CYCLES, LOOP_WORDS,
+                        MIN_LEVEL_COUNT, PARAMETER_RESETS, RECORD_RULES, RESET_CORE, SET_PARAM, SET_TIME, TRACK_HOLD,
+                        BlockModel, before, decay_count, default_snapshot, divide_toward_zero, lane_align,
+                        pack_snapshot, sat, stream_problem, symbol_error_rate, unpack_snapshot, update_record)
 import make_cases
 
 RATE_LIMIT = 1e-3
@@ -72,8 +72,8 @@ def check_record_rules():
             super().__init__(*arguments, **options)
             self.kept_records = []
 
-        def start_burst(self, lane_word):
-            super().start_burst(lane_word)
+        def start_burst(self, lane_word, time):
+            super().start_burst(lane_word, time)
             burst = self.live
             if burst.kept:
                 self.kept_records.append((burst.old_counts, self.sram[burst.onu]["record"]))
@@ -119,18 +119,125 @@ def check_lanes():
     core_reset = [(48, RESET_CORE, 8)]
     rises = [(0, 0, 0)] * 73 + [(1, 1, 1)] * 4 + [(0, 0, 0)] * 32 + [(1, 1, 1)] * 40
 
-    def aligned_words(cleared=(0, 1, 2)):
+    def aligned_words(cleared=(0, 1, 2), still_cycles=LANE_STILL):
         try:
-            schedule, _ = lane_align(rises, core_reset, cleared)
+            schedule, _ = lane_align(rises, core_reset, cleared, still_cycles=still_cycles)
         except ValueError as error:
             print(f"     {error}")
             return None
         return [word for _, word, first in schedule.reads if first]
 
+    # An uncleared lane writes the 4 words alone, which LANE_STILL discards before the next rise
     check(aligned_words() == [109], "valid rising 25 words after a core reset is ignored on every lane")
     for lane in range(3):
         cleared = tuple(other for other in range(3) if other != lane)
-        check(aligned_words(cleared) != [109], f"a lane {lane} that the core reset does not clear changes the reads")
+        check(aligned_words(cleared, None) != [109],
+              f"a lane {lane} that the core reset does not clear changes the reads in a core without LANE_STILL")
+        check(aligned_words(cleared) == [109],
+              f"a lane {lane} that the core reset does not clear changes no read under LANE_STILL")
+
+
+def check_segments():
+    def first_words(valids, resets=(), still_cycles=LANE_STILL, since=0):
+        try:
+            schedule, _ = lane_align(valids, list(resets), still_cycles=still_cycles, gap_reads=still_cycles is None)
+        except ValueError as error:
+            print(f"     {error}")
+            return None
+        reads = [(word, first) for _, word, first in schedule.reads if word >= since]
+        return [word for word, first in reads if first], len(reads)
+
+    low = [(0, 0, 0)]
+    high = [(1, 1, 1)]
+
+    # Lose a one-word segment, and read a two-word one
+    one = low * 24 + high + low * 30 + high * 40
+    check(first_words(one) == ([55], 40), "a one-word segment is lost, and the core aligns on the next rise")
+    check(first_words(one, still_cycles=None) == ([24], 41),
+          "a core without LANE_STILL aligns on the lost word and reads through the gap")
+    two = low * 24 + high * 2 + low * 30 + high * 40
+    check(first_words(two) == ([24, 56], 42), "a two-word segment is read")
+    for cycles in (LANE_STILL - 1, LANE_STILL + 1):
+        check(first_words(one, still_cycles=cycles) == ([55], 40) and first_words(two, still_cycles=cycles) ==
+              ([24, 56], 42), f"a LANE_STILL of {cycles} cycles reads the same words")
+
+    # Cut a segment by a lane reset before the core reads it
+    # The reset lane's valid stays high to its first cycle after the release, and the lane writes none of it. At a
+    # late reset the core may read the segment first, so only the reads from the next rise on are compared.
+    for lane in range(3):
+        for delay in (0, 1, 2):
+            valid = [0, 0, 0]
+            valid[lane] = 1
+            cut = low * 24 + high * (delay + 1) + [tuple(valid)] * 15 + low * 24 + high * 40
+            rise = 24 + delay + 16 + 24
+            reset = [(24 + delay, 2 << lane, 8)]
+            check(first_words(cut, reset, since=rise - 8) == ([rise], 40),
+                  f"a segment cut by a reset of lane {lane} {delay} words after its rise is lost")
+            check(first_words(cut, reset, None, rise - 8) != ([rise], 40),
+                  f"a core without LANE_STILL keeps that segment's words")
+
+
+def check_burst_map():
+    # Serial-number order
+    check(before(0xFFFFFFFE, 3) and not before(3, 0xFFFFFFFE), "0xFFFFFFFE lies before 3")
+    check(not before(0x10, 0xFFFFFFA4), "0x10 lies past 0xFFFFFFA4")
+    check(before(0, 0x80000000) and not before(0x7FFFFFFF, 0) and not before(5, 5),
+          "a difference of 2^31 lies before, one of 2^31 - 1 past, and a time is not before itself")
+
+    # Drive the burst controller with packets and idle words
+    def run(steps):
+        model = BlockModel()
+        for step in steps:
+            if step[0] == "time":
+                model.configuration_word(SET_TIME << 24, 1, 0, 0)
+                model.configuration_word(step[1], 0, 1, 0)
+            elif step[0] == "entry":
+                _, onu, start, length = step
+                model.configuration_word((BURST << 24) | (onu << 16) | length, 1, 0, 0)
+                model.configuration_word(start, 0, 1, 0)
+            else:
+                for _ in range(step[1]):
+                    model.aligned_word(0, [32] * 9, False, 0, (0, False))
+        starts = [details[0] for _, kind, details in model.trace if kind == "start"]
+        drops = [details for _, kind, details in model.trace if kind == "drop"]
+        return starts, drops
+
+    check(run([("time", 100), ("entry", 1, 200, 16), ("entry", 2, 216, 16), ("entry", 3, 231, 20),
+               ("entry", 4, 232, 16), ("read", 160)]) == ([1, 2, 4], ["late"]),
+          "an entry at the end of a 16-word burst is kept, one before it dropped, and the one behind checked against "
+          "word 0")
+    check(run([("time", 100), ("entry", 1, 150, 40), ("time", 300), ("entry", 2, 310, 40), ("entry", 3, 316, 40),
+               ("read", 20)]) == ([3], ["passed", "late"]),
+          "a SET_TIME past the next entry drops it at the first word, and the chain behind takes that word's time")
+    check(run([("time", 100), ("entry", 1, 150, 40), ("time", 120), ("read", 40)]) == ([1], []),
+          "a SET_TIME that stays before the next entry's start keeps it")
+    check(run([("time", 3), ("entry", 1, 0xFFFFFFFE, 40), ("entry", 2, 0x20, 40), ("read", 40)]) == ([2], ["late"]),
+          "an entry a few words back across the wrap is dropped on arrival")
+    check(run([("time", 0xFFFFFFE0), ("entry", 1, 0xFFFFFFF8, 16), ("entry", 2, 0x8, 16), ("read", 48)]) ==
+          ([1, 2], []), "bursts start across the wrap, the second at the wrapped end of the first")
+
+
+def check_map_cases(model_options):
+    # Each case of the burst map's time order and of lost segments shows the faults that it targets
+    rule = model_options["record_rule"]
+    for case_function in make_cases.MAP_CASES + make_cases.SEGMENT_CASES:
+        name = case_function.__name__[len("case_"):]
+        _, _, expected = make_cases.build(case_function, model_options)
+        try:
+            print(f"     {make_cases.check_faults(case_function, rule, expected)}")
+            shown = True
+        except ValueError as error:
+            print(f"     {error}")
+            shown = False
+        check(shown, f"{name}: each of its {len(make_cases.CASE_FAULTS[name])} faults changes the stream")
+        if case_function in make_cases.SEGMENT_CASES:
+            try:
+                print(f"     {make_cases.check_still_margin(case_function, rule, expected)}")
+                held = True
+            except ValueError as error:
+                print(f"     {error}")
+                held = False
+            check(held, f"{name}: the stream holds for a LANE_STILL one cycle shorter or longer")
 
 
 def check_barrier_rule():
@@ -274,6 +381,10 @@ def main():
     check_edge_resets()
     print("checking TRACK_HOLD and the faults that its cases show", flush=True)
     check_track_hold(model_options)
+    print("checking the burst map's time order and lost segments, and the faults that their cases show", flush=True)
+    check_burst_map()
+    check_segments()
+    check_map_cases(model_options)
 
     if failures:
         print(f"MODEL CHECK FAIL: {len(failures)} failed", flush=True)

@@ -10,8 +10,9 @@ import sys
 sys.dont_write_bytecode = True
 
 from bmrx_model import (BIN_COUNT, BURST, CLEAR_ONU, EVENT_RESET, GROUP_BINS, KIND_BARRIER, KIND_CUT, KIND_WORD,
-                        LANE_IGNORE, LANE_NUMBERS, NOP, PINNED_TIMINGS, PREAMBLE_WORDS, MIN_LEVEL_COUNT, REL_SHIFT,
-                        RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK, TRACK_HOLD,
+                        LANE_IGNORE, LANE_NUMBERS, LANE_STILL, MIN_LEAD, NOP, PINNED_TIMINGS, PREAMBLE_WORDS,
+                        MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK,
+                        TIME_MASK, TRACK_HOLD,
                         VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel, Snapshot, decay_count,
                         divide_toward_zero, lane_timings, pack_snapshot, sat, signed, simulate_lanes, symbol_error_rate,
                         update_record)
@@ -56,6 +57,9 @@ CHANNELS = {
     44: Channel(levels=(-30.0, -27.0, -23.0, -20.0), offset=0.0, precursor=0.03, postcursors=(0.06,), distortion=0.0,
                 noise=0.5),
     50: Channel(spacing=6.0, offset=0.0, precursor=0.05, postcursors=(0.15,), distortion=0.0, noise=0.8),
+    0: Channel(spacing=6.0, offset=0.5, precursor=0.1, postcursors=(0.2,), distortion=0.004, noise=0.8),
+    1: Channel(spacing=6.5, offset=-1.5, precursor=0.15, postcursors=(0.2, 0.05), distortion=0.005, noise=0.8),
+    2: Channel(spacing=5.5, offset=1.0, precursor=0.08, postcursors=(0.15,), distortion=0.003, noise=0.7),
 }
 
 
@@ -99,7 +103,7 @@ class Case:
     def idle(self, count):
         self.rise()
         self.lane_words(count, (1, 1, 1))
-        self.time += count
+        self.time = (self.time + count) & TIME_MASK
 
     def rise(self):
         if self.aligned:
@@ -133,7 +137,7 @@ class Case:
                 transmitted |= symbols[9 * i + j] << (2 * j)
             self.valids.append((1, 1, 1))
             self.notes.append((transmitted, rate_from is not None and i >= rate_from))
-        self.time += length
+        self.time = (self.time + length) & TIME_MASK
         return start_word, start
 
     def force_codes(self, word, first_sample, codes):
@@ -164,12 +168,13 @@ class Case:
         self.packet(due, [NOP << 24])
 
     def set_time(self, due, time):
+        time &= TIME_MASK
         self.packet(due, [SET_TIME << 24, time])
         self.next_time = time
         self.set_time_words.append(due)
 
     def burst_entry(self, due, onu, length, start):
-        self.packet(due, [(BURST << 24) | (onu << 16) | length, start])
+        self.packet(due, [(BURST << 24) | (onu << 16) | length, start & TIME_MASK])
 
     def set_param(self, due, number, value):
         self.packet(due, [(SET_PARAM << 24) | (number << 8), value])
@@ -1294,6 +1299,240 @@ def check_hold_clamp(model):
     return f"checked hold_clamp: the tracking burst of ONU {HOLD_CLAMP_ONU} clamps, and the held one is stored"
 
 
+# Cases of the burst map's time order and of lost segments
+
+def case_map_passed():
+    case = Case("map_passed", 126, "next entries that a SET_TIME after a core reset or a loss of alignment passes, "
+                "dropped late at the first word past their start")
+    # Pass an entry that arrived at time 0 after a core reset by a SET_TIME of 10000
+    # The reset comes first, so that its barrier leaves every later word exact. The entry of ONU 3 behind the
+    # passed one arrives in the same gap, and is checked against the dropping word's time.
+    case.low(16)
+    due = case.word
+    case.reset(due, RESET_CORE_ONLY, 8)
+    case.burst_entry(due + CORE_RESET_PACKET_DELAY, 1, 40, 5000)
+    case.set_time(due + 20, 10000)
+    case.burst_entry(due + 24, 3, 40, 10040)
+    case.low(due + RISE_AFTER_RESET - case.word)
+    case.idle(40)
+    case.burst(3, 40, entry=False)
+    case.burst(2, 40)
+    case.idle(20)
+
+    # Pass the next entry by a SET_TIME in a gap that follows a loss of alignment
+    # No burst runs when valid falls. The word 1200 lies past the start 1100, so it drops the entry, and the
+    # entry of ONU 2 that arrives after the rise is checked against the next word's time.
+    case.gap(30, 1000, due=case.word + 8)
+    case.idle(2)
+    case.burst_entry(case.word, 1, 40, 1100)
+    case.idle(20)
+    case.gap(30, 1200, due=case.word + 8)
+    case.idle(60)
+    case.burst(2, 40, lead=40)
+    case.idle(20)
+
+    # Check a chain of drops against the dropping word's time
+    # The first entry is passed and dropped late at word X, the second lies before X + 16 and is dropped as
+    # well, and the third starts at X + 16 exactly, which the time of the dropping word keeps.
+    passed = case.time
+    case.burst_entry(case.word, 1, 40, passed + 100)
+    case.burst_entry(case.word, 3, 40, passed + 150)
+    case.idle(20)
+    case.gap(30, passed + 200, due=case.word + 8)
+    case.burst_entry(case.word - 8, 2, 40, passed + 200 + MIN_LEAD)
+    case.idle(MIN_LEAD)
+    case.burst(2, 40, entry=False)
+    case.idle(20)
+    return case
+
+
+def case_map_back_to_back():
+    case = Case("map_back_to_back", 127, "16-word bursts with no gap, each entry becoming the next entry at the "
+                "start of the burst before it")
+    case.start(0)
+    case.idle(10)
+
+    # Start four 16-word bursts with no gap
+    # Each entry becomes the next entry at the start of the burst before it, and its start is that burst's
+    # word 0 plus 16, the end of the running burst.
+    for k, onu in enumerate((0, 1, 2, 3)):
+        case.burst_entry(case.word, onu, 16, 90 + 16 * k)
+    case.idle(80)
+    for onu in (0, 1, 2, 3):
+        case.burst(onu, 16, entry=False)
+    case.idle(24)
+
+    # Drop an overlapping entry at a start, and keep the entry behind it at the start plus 16
+    # The second check takes the reference time of the first, the time of the burst's word 0.
+    start = case.time + 60
+    case.burst_entry(case.word, 1, 16, start)
+    case.burst_entry(case.word, 2, 40, start + 10)
+    case.burst_entry(case.word, 0, 40, start + 16)
+    case.idle(60)
+    case.burst(1, 16, entry=False)
+    case.burst(0, 40, entry=False)
+    case.idle(24)
+
+    # Follow a 16-word burst by a longer one at the start plus 16, and that by one at its end plus 1
+    start = case.time + 40
+    case.burst_entry(case.word, 2, 16, start)
+    case.burst_entry(case.word, 3, 60, start + 16)
+    case.burst_entry(case.word, 1, 40, start + 77)
+    case.idle(40)
+    case.burst(2, 16, entry=False)
+    case.burst(3, 60, entry=False)
+    case.idle(1)
+    case.burst(1, 40, entry=False)
+    case.idle(24)
+    return case
+
+
+def case_map_wrap():
+    case = Case("map_wrap", 128, "burst-map entries across the wrap of the word time")
+    case.start(0xFFFFFF00)
+    case.idle(16)
+
+    # Keep an entry after the wrap behind a burst before it
+    # The entry of ONU 2 at 0x10 lies past the end 0xFFFFFFA4 of the running burst in serial order.
+    case.burst_entry(case.word, 1, 100, 0xFFFFFF40)
+    case.burst_entry(case.word, 2, 40, 0x10)
+    case.idle(0x30)
+    case.burst(1, 100, entry=False)
+    case.idle(0x6C)
+    case.burst(2, 40, entry=False)
+    case.idle(20)
+
+    # Drop an entry a few words back across the wrap on arrival
+    # A start of 0xFFFFFFFE at time 4 lies before the time, not 2^32 words ahead, and the entry behind it starts.
+    case.gap(40, 0xFFFFFFF0, due=case.word + 8)
+    case.idle(20)
+    case.burst_entry(case.word, 3, 40, 0xFFFFFFFE)
+    case.idle(4)
+    case.burst_entry(case.word, 1, 40, case.time + 40)
+    case.idle(40)
+    case.burst(1, 40, entry=False)
+    case.idle(20)
+
+    # Run a burst across the wrap, with the next one at its wrapped end
+    # The next entry arrives before the burst starts, so it is checked against the time 0xFFFFFFC0 of word 0.
+    case.gap(40, 0xFFFFFF80, due=case.word + 8)
+    case.idle(64)
+    case.burst(2, 200)
+    case.burst(3, 40, lead=240)
+    case.idle(20)
+
+    # Drop the next entry late at a word past its start across the wrap
+    # The SET_TIME of 8 passes the start 0xFFFFFFF8, and the entry of ONU 1 behind it is checked against time 8.
+    case.gap(40, 0xFFFFFFA0, due=case.word + 8)
+    case.idle(8)
+    case.burst_entry(case.word, 2, 40, 0xFFFFFFF8)
+    case.idle(8)
+    case.gap(30, 8, due=case.word + 8)
+    case.burst_entry(case.word - 8, 1, 40, 0x30)
+    case.idle(0x28)
+    case.burst(1, 40, entry=False)
+    case.idle(20)
+    return case
+
+
+# Lane words from the rise to a lane reset's due word, and the last lane word of valid on the reset lane after it
+# Valid stays high on the reset lane into its first lane cycle after the release at any reset delay of the bench,
+# up to 4 cycles, and the reset lane writes none of those words.
+STALE_DELAYS = (0, 1, 2)
+STALE_RESET_VALID = 16
+STALE_ONU = 3
+STALE_NEXT_ONU = 7
+STALE_FOLLOW_WORDS = 100
+
+
+def case_lane_reset_stale():
+    case = Case("lane_reset_stale", 129, "segments cut by a lane reset before the core aligned on them, whose words "
+                "stay in the other lanes")
+    case.start(1100000)
+    case.idle(64)
+    case.burst(STALE_ONU, 40)
+    case.idle(8)
+
+    # Cut a segment by a lane reset before the core reads it
+    # Valid falls on the other lanes after the due word, so their FIFOs keep a flagged head and up to two words
+    # with no rise behind them, which LANE_STILL discards. A core that kept them would align them with the reset
+    # lane's first word at the next rise.
+    for lane in LANE_NUMBERS:
+        for delay in STALE_DELAYS:
+            case.low(32)
+            rise = case.word
+            due = rise + delay
+            case.lane_words(delay + 1, (1, 1, 1))
+            valid = [0, 0, 0]
+            valid[lane] = 1
+            case.lane_words(STALE_RESET_VALID - 1, tuple(valid))
+            case.reset(due, 2 << lane, 8)
+            time = case.time
+            case.burst_entry(due + 16, STALE_ONU, 40, time + 100)
+            case.set_time(due + 20, time + 20)
+            case.low(due + STALE_RESET_VALID + VALID_LOW_AFTER_RESET - case.word)
+            case.idle(80)
+            case.burst(STALE_ONU, 40, entry=False)
+            case.idle(8)
+
+            # Show a missed burst before the next reset's barrier
+            # The word time holds across the gap, so a core that read none of the segment starts the burst of
+            # ONU 3 in the next one, where ONU 7 is expected, within 80 words of the rise.
+            case.low(32)
+            case.next_time = case.time
+            case.idle(STALE_FOLLOW_WORDS)
+            case.burst(STALE_NEXT_ONU, 40)
+            case.idle(8)
+    case.idle(16)
+    return case
+
+
+def case_short_segment():
+    case = Case("short_segment", 130, "one-word segments that the core never aligns on, and two-word segments that it "
+                "reads")
+    # Lose a one-word segment after reset
+    # Its word stays in every FIFO with no rise behind it, and LANE_STILL discards it, so the burst of ONU 1 starts
+    # on word 60 of the next segment.
+    case.low(24)
+    case.lane_words(1, (1, 1, 1))
+    case.gap(30, 5000, due=case.word + 8)
+    case.idle(60)
+    case.burst(1, 40, lead=40)
+    case.idle(8)
+
+    # Read a two-word segment, so the word time runs on by two across the gaps around it
+    case.gap(30, 6000, due=case.word + 8)
+    case.idle(2)
+    case.low(30)
+    case.next_time = case.time
+    case.idle(58)
+    case.burst(2, 40, lead=40)
+    case.idle(8)
+
+    # Lose a one-word segment between two segments with the word time held
+    case.low(30)
+    case.lane_words(1, (1, 1, 1))
+    case.low(30)
+    case.next_time = case.time
+    case.idle(40)
+    case.burst(1, 40, lead=40)
+    case.idle(8)
+
+    # Read two two-word segments in a row, then lose a one-word segment before the burst
+    for _ in range(2):
+        case.low(30)
+        case.next_time = case.time
+        case.idle(2)
+    case.low(30)
+    case.lane_words(1, (1, 1, 1))
+    case.low(30)
+    case.next_time = case.time
+    case.idle(40)
+    case.burst(2, 40, lead=40)
+    case.idle(16)
+    return case
+
+
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges,
          case_core_reset_ignore)
@@ -1302,10 +1541,15 @@ CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, ca
 RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store_cancel, case_aligned_start,
                                   case_swap_clear, case_swap_write, case_ignore_period, case_level_order,
                                   case_hold_store, case_hold_zero, case_hold_params, case_hold_resets,
-                                  case_hold_clamp)}
+                                  case_hold_clamp, case_map_passed, case_map_back_to_back, case_map_wrap,
+                                  case_lane_reset_stale, case_short_segment)}
 
 # Cases of release 2.2's TRACK_HOLD
 HOLD_CASES = (case_hold_store, case_hold_zero, case_hold_params, case_hold_resets, case_hold_clamp)
+
+# Cases of the burst map's time order and of lost segments
+MAP_CASES = (case_map_passed, case_map_back_to_back, case_map_wrap)
+SEGMENT_CASES = (case_lane_reset_stale, case_short_segment)
 
 # Cases whose record rule the generator checks
 RECORD_CASES = (case_record_decay,)
@@ -1513,6 +1757,11 @@ class FaultVariant(BlockModel):
         if self.fault == "release 2.1":
             options["release"] = "2.1"
         super().__init__(*arguments, **options)
+        if self.fault == "no late drop":
+            self.late_drops = False
+        if self.fault == "no lane still":
+            self.lane_still_cycles = None
+            self.gap_reads = True
         self.output = 0
         self.stored_at = {}
         self.swap_events = 0
@@ -1539,6 +1788,18 @@ class FaultVariant(BlockModel):
             reliability = min(caps)
         return decision, error, reliability
 
+    # Times compared as unsigned numbers
+    def before(self, start, time):
+        if self.fault == "unsigned compares":
+            return start < time
+        return super().before(start, time)
+
+    # Reference time of the word after the start or the late drop, as after the word time has advanced
+    def reference_time(self, time):
+        if self.fault == "reference after the word":
+            return (time + 1) & TIME_MASK
+        return super().reference_time(time)
+
     # Previous word kept on the first word after alignment
     def aligned_word(self, lane_word, codes, first, precursor, note):
         if self.fault == "tail kept":
@@ -1546,9 +1807,11 @@ class FaultVariant(BlockModel):
         super().aligned_word(lane_word, codes, first, precursor, note)
 
     # Store written after a clear that meets it while it waits
-    def start_burst(self, lane_word):
-        super().start_burst(lane_word)
-        _, _, (_, _, _, _, old_onu, reason) = self.trace[-1]
+    def start_burst(self, lane_word, time):
+        super().start_burst(lane_word, time)
+
+        # The drops of the check behind the start follow its line in the trace
+        _, _, (_, _, _, _, old_onu, reason) = next(line for line in reversed(self.trace) if line[1] == "start")
         if reason == "stored":
             self.stored_at[old_onu] = lane_word
             if self.swap_zeroing:
@@ -1743,6 +2006,15 @@ CASE_FAULTS = {
                    ("hold late", "a hold that starts one word after word P"),
                    ("held clamp flags", "held words whose dropped updates still set the saturation flag"),
                    ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
+    "map_passed": (("no late drop", "a next entry that a word past its start does not drop"),
+                   ("reference after the word", "a next-entry check against the time after the start or the "
+                    "dropping word")),
+    "map_back_to_back": (("reference after the word", "a next-entry check against the time after the start or the "
+                          "dropping word"),),
+    "map_wrap": (("unsigned compares", "times compared as unsigned numbers"),),
+    "lane_reset_stale": (("no lane still", "a core without LANE_STILL"),),
+    "short_segment": (("no lane still", "a core without LANE_STILL, which reads through the gap behind a lost "
+                       "segment"),),
     "hold_resets": (("core reset keeps hold", "a core reset that leaves TRACK_HOLD as it was"),
                     ("lane reset clears hold", "a lane reset that clears TRACK_HOLD"),
                     ("hold lost after core reset", "a TRACK_HOLD write lost in the first cycle after a core reset"),
@@ -1759,7 +2031,11 @@ def fault_run(job):
     case.finish()
     variant = type("FaultVariant", (FaultVariant,), {"fault": fault})
     model = variant(record_rule=rule)
-    return model.run(case.lane_values, case.event_values, case.notes)
+    try:
+        return model.run(case.lane_values, case.event_values, case.notes)
+    except ValueError as error:
+        # The model refuses what the core then does, such as reading words of two lanes together
+        return str(error)
 
 
 def check_faults(case_function, rule, expected):
@@ -1776,7 +2052,11 @@ def check_faults(case_function, rule, expected):
     for (fault, meaning), stream in zip(faults, results[1:]):
         if stream == expected:
             raise ValueError(f"{name}: {meaning} leaves the stream as it is")
-        first = next(index for index, (line, other) in enumerate(zip(expected, stream)) if line != other)
+        if isinstance(stream, str):
+            shown.append(f"{fault} refused by the model ({stream})")
+            continue
+        first = next((index for index, (line, other) in enumerate(zip(expected, stream)) if line != other),
+                     min(len(expected), len(stream)))
         shown.append(f"{fault} from line {first}")
     return f"checked {name}: {', '.join(shown)}"
 
@@ -1802,16 +2082,16 @@ def check_exchanges(case_function, rule, expected):
 
 def lane_fault_run(job):
     """The lanes whose missing clear at a core reset leaves the reads of a one-rise case as they are."""
-    rise, timing = job
+    rise, timing, still_cycles = job
     case = case_core_reset_ignore((rise,))
     resets = [(due, value & 0xF, (value >> 8) & 0xFF) for due, _, value in case.events
               if (value >> 33) & 7 == EVENT_RESET]
-    reference = simulate_lanes(case.valids, resets, timing)
+    reference = simulate_lanes(case.valids, resets, timing, still_cycles=still_cycles)
     unseen = []
     for lane in LANE_NUMBERS:
         cleared = tuple(other for other in LANE_NUMBERS if other != lane)
         try:
-            faulty = simulate_lanes(case.valids, resets, timing, cleared)
+            faulty = simulate_lanes(case.valids, resets, timing, cleared, still_cycles=still_cycles)
         except ValueError:
             # The model refuses what the core then does, such as reading words of two lanes together
             continue
@@ -1821,34 +2101,73 @@ def lane_fault_run(job):
 
 
 def check_core_reset_lanes(case_function):
-    """Each rise alone shows a lane that the core reset does not clear, for every lane and timing."""
+    """Each rise alone shows a lane that the core reset does not clear in a core without LANE_STILL, for every
+    lane and timing, and in a core with it at none."""
     name = case_function.__name__[len("case_"):]
     timings = list(lane_timings(True))
-    jobs = [(rise, timing) for rise in IGNORE_RISES for timing in timings]
+    jobs = [(rise, timing, still) for still in (None, LANE_STILL) for rise in IGNORE_RISES for timing in timings]
     workers = len(os.sched_getaffinity(0))
     with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
         results = pool.map(lane_fault_run, jobs)
-    for (rise, timing), unseen in zip(jobs, results):
-        if unseen:
+    for (rise, timing, still), unseen in zip(jobs, results):
+        if still is None and unseen:
             raise ValueError(f"{name}: at {timing}, the rise at word {rise} after the core reset does not show "
-                             f"lane {unseen[0]} left uncleared")
+                             f"lane {unseen[0]} left uncleared in a core without LANE_STILL")
+
+    # LANE_STILL discards the words that an uncleared lane writes in the ignore period, so no read changes
+    seen = sum(3 - len(unseen) for (_, _, still), unseen in zip(jobs, results) if still is not None)
+    if seen:
+        raise ValueError(f"{name}: a lane left uncleared changes the reads in {seen} cases under LANE_STILL")
     return (f"checked {name}: each of the rises at words {', '.join(map(str, IGNORE_RISES))} after a core reset "
-            f"shows any one lane left uncleared, at all {len(timings)} timings")
+            f"shows any one lane left uncleared in a core without LANE_STILL, at all {len(timings)} timings, and "
+            "none does under LANE_STILL")
+
+
+# Check that a segment case holds for a LANE_STILL count one cycle shorter or longer
+
+STILL_MARGINS = (LANE_STILL - 1, LANE_STILL + 1)
+
+
+def still_run(job):
+    case_function, rule, still_cycles = job
+    case = case_function()
+    case.finish()
+    model = BlockModel(record_rule=rule)
+    model.lane_still_cycles = still_cycles
+    model.lane_timings = case.lane_timings
+    try:
+        return model.run(case.lane_values, case.event_values, case.notes)
+    except ValueError as error:
+        return str(error)
+
+
+def check_still_margin(case_function, rule, expected):
+    """The expected stream holds when the pointer must stand still for one cycle less or more."""
+    name = case_function.__name__[len("case_"):]
+    jobs = [(case_function, rule, cycles) for cycles in STILL_MARGINS]
+    workers = len(os.sched_getaffinity(0))
+    with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
+        results = pool.map(still_run, jobs)
+    for cycles, stream in zip(STILL_MARGINS, results):
+        if stream != expected:
+            raise ValueError(f"{name}: a LANE_STILL of {cycles} cycles gives another stream")
+    return (f"checked {name}: LANE_STILL counts of {' and '.join(map(str, STILL_MARGINS))} cycles give the same "
+            "stream")
 
 
 # Check of the ignore period's length on every lane
 
 def ignore_fault_run(job):
     """The ignore periods that leave the reads of the case as they are at one pinned timing."""
-    timing, faults = job
+    timing, faults, still_cycles = job
     case = case_ignore_period()
     resets = [(due, value & 0xF, (value >> 8) & 0xFF) for due, _, value in case.events
               if (value >> 33) & 7 == EVENT_RESET]
-    reference = simulate_lanes(case.valids, resets, timing)
+    reference = simulate_lanes(case.valids, resets, timing, still_cycles=still_cycles)
     unseen = []
     for ignore_cycles in faults:
         try:
-            faulty = simulate_lanes(case.valids, resets, timing, LANE_NUMBERS, ignore_cycles)
+            faulty = simulate_lanes(case.valids, resets, timing, LANE_NUMBERS, ignore_cycles, still_cycles)
         except ValueError:
             # The model refuses what the core then does, such as reading words of two lanes together
             continue
@@ -1858,22 +2177,31 @@ def ignore_fault_run(job):
 
 
 def check_ignore_lanes(case_function):
-    """Each lane alone, and all lanes, ignoring one cycle less or more change the reads at every pinned timing."""
+    """Each lane alone, and all lanes, ignoring one cycle less or more change the reads at every pinned timing in a
+    core without LANE_STILL. Under LANE_STILL, every such fault does but one lane alone ignoring one cycle less."""
     name = case_function.__name__[len("case_"):]
     faults = []
     for cycles in (LANE_IGNORE - 1, LANE_IGNORE + 1):
         faults.append((cycles,) * 3)
         for lane in LANE_NUMBERS:
             faults.append(tuple(cycles if other == lane else LANE_IGNORE for other in LANE_NUMBERS))
-    jobs = [(timing, faults) for timing in PINNED_TIMINGS]
+
+    # LANE_STILL discards the four words that one such lane alone writes on the first sample after the period
+    hidden = {tuple(LANE_IGNORE - 1 if other == lane else LANE_IGNORE for other in LANE_NUMBERS)
+              for lane in LANE_NUMBERS}
+    jobs = [(timing, faults, still) for still in (None, LANE_STILL) for timing in PINNED_TIMINGS]
     workers = len(os.sched_getaffinity(0))
     with multiprocessing.get_context("fork").Pool(min(workers, len(jobs))) as pool:
         results = pool.map(ignore_fault_run, jobs)
-    for (timing, _), unseen in zip(jobs, results):
-        if unseen:
-            raise ValueError(f"{name}: at {timing}, ignore periods of {unseen[0]} cycles leave the reads as they are")
+    for (timing, _, still), unseen in zip(jobs, results):
+        wanted = set() if still is None else hidden
+        if set(unseen) != wanted:
+            rule = "without" if still is None else "under"
+            raise ValueError(f"{name}: at {timing} {rule} LANE_STILL, ignore periods of {sorted(set(unseen))} cycles "
+                             f"leave the reads as they are, not {sorted(wanted)}")
     return (f"checked {name}: ignore periods of {LANE_IGNORE - 1} and {LANE_IGNORE + 1} cycles on each lane alone "
-            f"and on all lanes change the reads, at all {len(PINNED_TIMINGS)} pinned timings")
+            f"and on all lanes change the reads in a core without LANE_STILL, and all but {LANE_IGNORE - 1} cycles "
+            f"on one lane alone under it, at all {len(PINNED_TIMINGS)} pinned timings")
 
 
 def main(arguments=None):
@@ -1904,6 +2232,8 @@ def main(arguments=None):
             print(check_core_reset_lanes(case_function), flush=True)
         if case_function is case_ignore_period:
             print(check_ignore_lanes(case_function), flush=True)
+        if case_function in SEGMENT_CASES:
+            print(check_still_margin(case_function, options.rule, expected), flush=True)
         for name, text in file_texts(case, expected, header).items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)

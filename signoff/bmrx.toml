@@ -95,10 +95,10 @@ fails = "bench"
 patch = "tests/faults/gate_closed_prefetch.patch"
 fails = "bench"
 
-# A lane's write side that the core reset does not clear
-[[fault]]
-patch = "tests/faults/core_reset_lane.patch"
-fails = "bench"
+# tests/faults/core_reset_lane.patch, a lane's write side that the core reset
+# does not clear, is not listed. LANE_STILL discards the words that such a lane
+# writes alone, so it changes nothing at the ports under the interface's rules
+# (tests/README.rst, What LANE_STILL takes from older cases).
 
 # A store record kept in the staging record, which a clear of the next entry's ONU after a swap zeroes
 [[fault]]
@@ -143,4 +143,24 @@ fails = "bench"
 # A lane reset that clears TRACK_HOLD
 [[fault]]
 patch = "tests/faults/lane_reset_hold.patch"
+fails = "bench"
+
+# A next-entry check against the word after the start word, as release 2.2 had
+[[fault]]
+patch = "tests/faults/map_reference.patch"
+fails = "bench"
+
+# Start and end compares as plain unsigned numbers
+[[fault]]
+patch = "tests/faults/map_unsigned.patch"
+fails = "bench"
+
+# No late drop of a passed next entry
+[[fault]]
+patch = "tests/faults/late_drop_missing.patch"
+fails = "bench"
+
+# No discard of a still lane's head while unaligned
+[[fault]]
+patch = "tests/faults/lane_still_missing.patch"
 fails = "bench"
