@@ -13,9 +13,7 @@ document is the plan of record: function, number formats, timing of the loop,
 clocks, resets, floorplan and budgets. The ports, packets and what you see at
 them are in the interface specification (Witherod-BMRX interface). The
 bit-exact reference model (``model/bmrx_model.py``) implements this document,
-and where the two disagree the document is corrected first. The model of this
-commit is release 2.1's. Release 2.2's, with ``TRACK_HOLD``, is the copy that
-``make track-hold-source`` patches from ``eco/track_hold/model.patch``.
+and where the two disagree the document is corrected first.
 
 Units
 -----
@@ -896,9 +894,9 @@ snapshot write buffer and the entry valid bits of the burst controller, and
 each SRAM's clock outside its accesses. In shift mode ``scan_en`` opens every gate, so the SRAMs see every
 shift edge as they did before their clocks were gated.
 
-Release 2.2 builds the set register and the burst copy of ``TRACK_HOLD`` from
-spare flops, which are plain flops on no chain. Scan can neither load nor
-observe them.
+Release 2.2 built the set register and the burst copy of ``TRACK_HOLD`` from
+spare flops on no chain. From release 2.3 on they are RTL registers, and
+scan takes them like every other flop.
 
 Unit boundaries
 ---------------
