@@ -1,4 +1,4 @@
-# Router hooks of the metal-only change
+# Router hooks of the ECO stages
 
 # Keep nets to a range of routing layers
 proc keep_net_layers {nets layers} {
@@ -20,4 +20,9 @@ proc check_route_wiring {} {
     if {$faults != 0} {
         error "router hooks: $faults wiring faults"
     }
+}
+
+# Options of a hold repair that pads no end that meets its margin
+proc missed_hold_options {} {
+    return {-hold_missed_only}
 }
