@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/threshold.tcl
+source $::env(ROUTER_HOOKS)
 load_stage_corners final
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
@@ -28,8 +29,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup and hold
+# Hold repair pads no end that meets its margin, since the ECO already times
+# on the sign-off's parasitics. A delay cell that padded such an end, at the
+# far end of a long net, once cost a macro write path 25 ps of setup.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) {*}[missed_hold_options]
 
 # Bound the SLVT share, then repair setup again
 # Cells of one path can go back to LVT in one batch, each with slack to
@@ -37,13 +41,31 @@ repair_hold $::env(ECO_HOLD_MARGIN)
 restore_lvt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+# Speed the registers of paths that still miss
+# Repair leaves the registers as they are, since the scan flops are barred
+# from it. The slicer paths from the statistics thresholds can miss by a few
+# picoseconds with every gate between already SLVT, so each register at
+# either end of a path still under the margin takes the SLVT flop of its kind.
+foreach end [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+        if {![regexp {^(SDFH[^_]*)_ASAP7_75t_[LR]$} $master -> kind]} continue
+        replace_cell $cell ${kind}_ASAP7_75t_SL
+        puts "eco: register [get_full_name $cell] from $master to ${kind}_ASAP7_75t_SL"
+    }
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) {*}[missed_hold_options]
+
 # Repair hold in scan shift
 # The first mode that is set takes the place of the functional one and drops
 # its constraints, so the shift constraints are read alone.
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 report_corner_timing eco_shift_before
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) {*}[missed_hold_options]
 report_corner_timing eco_shift
 detailed_placement
 

@@ -90,13 +90,13 @@ proc report_corner_timing {name} {
 # their long wires, so those go back to their masters. Drive repair then mends
 # the slew of new delay cells on long wires, and a last hold repair without
 # delay cells mends what the two undid.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
     set masters [dict create]
     foreach inst [$::block getInsts] {
         dict set masters [$inst getName] [$inst getMaster]
     }
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
     set_dont_use $::env(HOLD_DELAY_CELLS)
     set restored 0
     foreach inst [$::block getInsts] {
@@ -109,5 +109,5 @@ proc repair_hold {margin} {
     }
     puts "hold: $restored cells resized into delay cells went back to their masters"
     repair_design
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
 }
