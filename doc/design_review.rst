@@ -549,3 +549,79 @@ are in the run record "Release 2.2 ECO".
      - The burst copy has no reset.
      - ``make reset-x-check`` on the patched RTL, which shows no unknown
        control output after the minimum resets
+
+Release 2.3
+-----------
+
+Release 2.3 changes the plan of the burst map and of the lane alignment
+(the Burst map and time and the Lane capture and alignment sections of the
+Witherod-BMRX specification). Findings R1 to R6 came from a reading of the
+changed plan after the RTL was mended, with benches of the burst controller
+alone in the simulator. Each fix is a change of the documents. The RTL and
+the layout of release 2.3 were not changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the start of a 16-word burst at 100, twelve waiting entries that
+       start inside it are dropped one a cycle while words are read. The
+       entry behind them, at 116, is then staged after its start and dropped
+       late, with no ``SET_TIME`` and no loss of alignment.
+     - high
+     - The MAC rules now ask for entries without overlap, so no chain forms
+       at a burst's start, and the specification names the long chain as a
+       cause of a late drop.
+     - a bench of the burst controller alone, with 11 and 12
+       drops. No case of the project's bench.
+   * - R2
+     - After a core reset, a ``BURST`` at 0x90001000 and then a ``SET_TIME``
+       of 0x90000000, both while valid is low. The entry is checked against
+       the time 0 that stands on its arrival and dropped, while the
+       specification named the time of the next word read.
+     - high
+     - The specification's table names the word time as it stands on
+       arrival, and the MAC rules hold an entry sent before a ``SET_TIME``
+       to the time before it too.
+     - a bench of the burst controller alone. The model checks the same way.
+   * - R3
+     - An entry 2^31 + 16 words or more ahead lies before its reference time
+       in serial-number order and is dropped.
+     - medium
+     - The MAC rules now give less than 2^31 words of lead.
+     - reasoning on the serial order, and ``map_wrap`` for the order itself
+   * - R4
+     - A ``SET_TIME`` while a 100-word burst runs brings the next entry's
+       start inside it. The next burst starts there, and the running burst
+       ends without its last word or a cut cycle. Whether it is stored
+       differs between the RTL and the model.
+     - medium
+     - The interface states the outcome and leaves the store undefined, and
+       the MAC rules send ``SET_TIME`` only while valid is low.
+     - a bench of the burst controller alone. No case, since the outcome is not defined.
+   * - R5
+     - The plan lost a segment that ends too soon without saying how short
+       that is. A lost segment's word takes no word time, and nothing at the
+       ports shows it.
+     - medium
+     - The interface defines a segment and states that one of a single word
+       is lost, and the ADC rules ask for segments of at least two words.
+     - ``short_segment``, which loses one-word segments and reads two-word
+       ones
+   * - R6
+     - A ``WRITE_ONU`` writes the unused snapshot slots to the memory as
+       sent, and they become zero only where the block takes or stores the
+       record. "Segment" had no definition, and a loss of alignment alone
+       cannot pass an entry, since the time holds while unaligned.
+     - low
+     - The slot wording stays as the requested text, since the slots are
+       never seen at the ports. The interface defines a segment, and the
+       specification no longer names a loss of alignment alone as a cause
+       of a late drop.
+     - reading of the RTL
+

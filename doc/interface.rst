@@ -100,6 +100,9 @@ high. Data and valid are held from 200 ps before to 180 ps after the edge at
 the pins.
 
 The ADC deserializer must raise valid on all three lanes for the same word.
+A segment is one run of valid high on all three lanes. The core starts on a
+segment only once every lane holds two of its words, so a segment of one
+word is lost, and its word takes no word time.
 After any relock or reset it must drop valid on all three lanes, keep it low
 for at least 24 lane cycles after the last of the four resets ends, and raise
 it on all three for the same word. The deserializer cannot see the block's
@@ -297,6 +300,11 @@ Where requests meet
        started, after ``SET_TIME`` or a loss of alignment
      - the entry is dropped at that word, and the entry behind it is checked
        against that word's time
+   * - a ``SET_TIME`` while the core reads that brings the next entry's
+       start inside the running burst
+     - the next burst starts at its start word, and the running burst ends
+       there without its last word and without the cut cycle. Whether the
+       running burst is stored is not defined.
    * - a ``BURST`` that arrives while the entries before it are being
        dropped
      - it is checked against the reference time of those drops, or against

@@ -281,7 +281,8 @@ reference time of the check:
    * - The entry becomes the next entry
      - R
    * - on arrival, with no entry waiting
-     - the time of the next word read
+     - the word time as it stands on arrival, the time of the next word read
+       unless a ``SET_TIME`` follows
    * - at the start of a burst
      - the time of that burst's word 0
    * - after a late drop of the entry before it
@@ -292,8 +293,10 @@ reference time of the check:
 So an entry that starts right after a burst of 16 words is kept, and so is
 every entry that the MAC sends by the integration notes' rules. The next
 entry is also dropped late, when a word at or past its start is read before
-its burst has started, which can happen only after ``SET_TIME`` or a loss of
-alignment. An entry with L below 16 (``MIN_BURST``) is dropped on arrival, as
+its burst has started. That happens after a ``SET_TIME`` that passes a
+waiting entry, or behind a long chain of drops while words are read, since
+a chain drops one entry a cycle and the entry after it may then be staged
+too late. Entries that do not overlap make no chain at a burst's start. An entry with L below 16 (``MIN_BURST``) is dropped on arrival, as
 is an entry that finds 16 entries waiting, the next entry included. A dropped
 entry produces no output.
 
