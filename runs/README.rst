@@ -301,3 +301,97 @@ paths and the causes.
      - 0
      - 13,889
      - ``track_hold.rst``
+   * - release 2.2's function in RTL, the flow of release 2.1, with its
+       timing ECO
+     - GDS, whole sign-off
+     - -0.04
+     - -0.04
+     - +5.5
+     - 0
+     - 0
+     - 14,018
+     - ``release_2_3.rst``
+   * - the RTL of release 2.3, with the timing ECO of release 2.1
+     - GDS, whole sign-off
+     - -24.6
+     - -29.3
+     - +6.1
+     - 0
+     - 0
+     - 13,963
+     - ``release_2_3.rst``
+   * - the same layout, ECO with a higher area price, with high effort and no
+       hold padding, and with a larger leaf buffer
+     - ECO repair, each stopped before routing
+     - -3.3, -2.5 and -7.9 (ECO timing)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``release_2_3.rst``
+   * - the RTL of release 2.3, setup margin of 20 ps in the flow
+     - ECO repair
+     - -1.1 (ECO timing)
+     - -1.3 (ECO timing)
+     - not recorded
+     - 0
+     - not run
+     - 13,991 before the ECO
+     - ``release_2_3.rst``
+   * - the RTL of release 2.3, every stage aimed at the sign-off's timing
+     - clock tree
+     - -183.4 (the router's aimed timing)
+     - -305,940
+     - -33.1
+     - not run
+     - not run
+     - not recorded
+     - ``release_2_3.rst``
+   * - the layout of release 2.3's RTL, ECO without hold padding and with
+       SLVT registers on failing paths
+     - ECO, sign-off slack and electrical
+     - +1.2
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - 13,963
+     - ``release_2_3.rst``
+   * - the same, SLVT registers on every path under the margin
+     - ECO, sign-off slack and electrical
+     - +1.6
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - 13,963
+     - ``release_2_3.rst``
+   * - the same, in the working tree of commit c0afdab
+     - whole sign-off of ``signoff/bmrx.toml``, recorded
+     - +1.6
+     - 0
+     - +3.6 (shift, FF)
+     - 0
+     - 0
+     - 13,963
+     - ``release_2_3.rst``
+   * - release 2.3 from a clean checkout of commit ae19bac (the same layout,
+       byte for byte)
+     - ``make signoff``, and the release run
+     - +1.6
+     - 0
+     - +3.6 (shift, FF)
+     - 0
+     - 0
+     - 13,963
+     - ``release_2_3.rst``
+   * - release 2.3 layout, DRC seeds 1 to 6
+     - sign-off DRC alone, 6 whole decks
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 13,963
+     - ``release_2_3.rst``
