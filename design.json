@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=back_to_back:aligned_start:hold_store",
       "+test=config_race:store_cancel:swap_clear:swap_write",
-      "+test=map_errors:hold_params:map_passed:map_back_to_back:map_wrap",
+      "+test=map_errors:hold_params:map_passed:map_back_to_back:map_wrap:map_chain",
       "+test=saturation:slicer_ends:hold_clamp",
       "+test=resets:resets:resets:core_reset_ignore:core_reset_ignore:core_reset_ignore:core_reset_ignore:core_reset_ignore +reset_cycle=0:0:0:0:1:2:3:4 +reset_shift=0.2:0.55:0.85:0.05:0.3:0.9:0.5:0.7 +lane_phase0=100:500:229:380:100:600:150:60 +lane_phase1=340:20:244:520:340:461:370:300 +lane_phase2=610:260:259:680:330:381:590:540",
       "+test=reset_cycles:reset_cycles:reset_cycles:reset_cycles:reset_cycles:lane_reset_stale:lane_reset_stale:lane_reset_stale +reset_cycle=0:1:2:3:4:0:1:2 +reset_shift=0.1:0.3:0.5:0.7:0.9:0.2:0.5:0.8 +lane_phase0=60:420:700:180:530:100:500:690 +lane_phase1=300:80:250:610:460:340:20:450 +lane_phase2=540:650:10:390:130:610:260:200",

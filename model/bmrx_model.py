@@ -11,6 +11,9 @@ LOOP_WORDS = LOOP_CYCLES - 2
 
 MIN_LEAD = 16
 
+# Words from the time of the next word read at an entry's check to the latest start that its prefetch stages
+STAGE_LEAD = 5
+
 # Each error product is scaled by four before the step shift, and still fits 16 bits.
 GRADIENT_GAIN = 2
 MIN_BURST = 16
@@ -481,6 +484,9 @@ class BlockModel:
     # Late drop of the next entry, which a fault check may turn off
     late_drops = True
 
+    # Least lead of an entry over the time of the next word read at its check, which a fault check may change
+    stage_lead = STAGE_LEAD
+
     def __init__(self, kernel_span=KERNEL_SPAN, loop_words=LOOP_WORDS, record_rule="half", release="2.2"):
         if not 3 <= kernel_span <= 6:
             raise ValueError("KERNEL_SPAN must be 3 to 6")
@@ -496,6 +502,8 @@ class BlockModel:
         self.sram = {}
         self.expected = []
         self.trace = []
+        self.read_cycles = []
+        self.read_position = None
         self.reset_core()
 
     # Core reset
@@ -552,6 +560,11 @@ class BlockModel:
         elif opcode == SET_TIME:
             self.word_time = packet[1] & TIME_MASK
             self.trace.append((lane_word, "set_time", packet[1]))
+
+            # Drop a next entry whose start the time has passed before the first word is read
+            waiting = self.queue and self.head_is_next
+            if waiting and self.late_drops and self.before(self.queue[0].start, self.word_time):
+                self.drop_passed(lane_word, self.reference_time(self.word_time), at_word=False)
         elif opcode == BURST:
             self.burst_entry(Entry(onu, packet[1], argument), lane_word)
         elif opcode == WRITE_ONU:
@@ -601,10 +614,27 @@ class BlockModel:
     def before(self, start, time):
         return before(start, time)
 
-    def promote_next(self, lane_word, reference):
+    def chain_reads(self, checks):
+        """Count the words read from the current read's cycle up to the cycle of a chain's given check."""
+        # A model driven word by word, with no schedule, reads a word every cycle
+        if self.read_position is None:
+            return checks
+        cycle = self.read_cycles[self.read_position]
+        position = self.read_position
+        while position < len(self.read_cycles) and self.read_cycles[position] < cycle + checks:
+            position += 1
+        return position - self.read_position
+
+    def promote_next(self, lane_word, reference, at_word=False):
         # Every entry dropped in a chain passes its reference time on to the entry behind it
+        # The chain checks one entry a cycle. A chain that starts at a word runs while words are read, so the time of
+        # the next word read at each check moves on, and an entry with too few words left to be staged is dropped.
+        # Elsewhere the chain starts on arrival or at a SET_TIME in a gap, and no word is read while it runs.
+        checks = 0
         while self.queue and not self.head_is_next:
             entry = self.queue[0]
+            checks += 1
+            now = (reference + self.chain_reads(checks)) & TIME_MASK if at_word else reference
             if self.before(entry.start, (reference + MIN_LEAD) & TIME_MASK):
                 self.queue.pop(0)
                 self.trace.append((lane_word, "drop", "late"))
@@ -614,14 +644,18 @@ class BlockModel:
                 self.queue.pop(0)
                 self.trace.append((lane_word, "drop", "overlap"))
                 continue
+            if self.stage_lead is not None and self.before(entry.start, (now + self.stage_lead) & TIME_MASK):
+                self.queue.pop(0)
+                self.trace.append((lane_word, "drop", "unstaged"))
+                continue
             self.head_is_next = True
 
-    def drop_passed(self, lane_word, time):
-        """Drop the next entry late at a word past its start, and check the entry behind it against that word."""
+    def drop_passed(self, lane_word, time, at_word=True):
+        """Drop the next entry late, and check the entry behind it against the time of the next word read."""
         self.queue.pop(0)
         self.head_is_next = False
         self.trace.append((lane_word, "drop", "passed"))
-        self.promote_next(lane_word, time)
+        self.promote_next(lane_word, time, at_word)
 
     # Burst boundary
 
@@ -680,9 +714,9 @@ class BlockModel:
                                                  old.onu if old else None, " ".join(blockers) or "stored")))
 
         # The entry behind is checked against the time of the burst's word 0
-        self.promote_next(lane_word, time)
+        self.promote_next(lane_word, time, at_word=True)
 
-    # Reference time of the check that follows a start or a late drop at the word of this time
+    # Reference time of the check that follows a start or a late drop, given the time of the next word read
     def reference_time(self, time):
         return time
 
@@ -909,6 +943,7 @@ class BlockModel:
             others = [other for other in schedules if other is not schedule]
         self.read = [word in schedule.words for word in range(len(lane_words))]
         reads = schedule.reads
+        self.read_cycles = [cycle for cycle, _, _ in reads]
 
         next_event = 0
         next_read = 0
@@ -919,6 +954,7 @@ class BlockModel:
         def take_read():
             nonlocal next_read, aligned
             cycle, word, first = reads[next_read]
+            self.read_position = next_read
             next_read += 1
             if aligned and first:
                 self.lose_alignment(word)

@@ -208,7 +208,13 @@ def check_burst_map():
           "word 0")
     check(run([("time", 100), ("entry", 1, 150, 40), ("time", 300), ("entry", 2, 310, 40), ("entry", 3, 316, 40),
                ("read", 20)]) == ([3], ["passed", "late"]),
-          "a SET_TIME past the next entry drops it at the first word, and the chain behind takes that word's time")
+          "a SET_TIME past the next entry drops it at once, and the chain behind takes the SET_TIME's time")
+    overlapping = [("entry", 20 + k, 201 + k, 16) for k in range(11)]
+    check(run([("time", 100), ("entry", 1, 200, 16)] + overlapping[:10] + [("entry", 2, 216, 40), ("read", 160)]) ==
+          ([1, 2], ["late"] * 10), "an entry behind ten drops at a start, checked five words before its start, is kept")
+    check(run([("time", 100), ("entry", 1, 200, 16)] + overlapping + [("entry", 2, 216, 40), ("read", 160)]) ==
+          ([1], ["late"] * 11 + ["unstaged"]),
+          "an entry behind eleven drops at a start, checked four words before its start, is dropped")
     check(run([("time", 100), ("entry", 1, 150, 40), ("time", 120), ("read", 40)]) == ([1], []),
           "a SET_TIME that stays before the next entry's start keeps it")
     check(run([("time", 3), ("entry", 1, 0xFFFFFFFE, 40), ("entry", 2, 0x20, 40), ("read", 40)]) == ([2], ["late"]),

@@ -11,8 +11,8 @@ sys.dont_write_bytecode = True
 
 from bmrx_model import (BIN_COUNT, BURST, CLEAR_ONU, EVENT_RESET, GROUP_BINS, KIND_BARRIER, KIND_CUT, KIND_WORD,
                         LANE_IGNORE, LANE_NUMBERS, LANE_STILL, MIN_LEAD, NOP, PINNED_TIMINGS, PREAMBLE_WORDS,
-                        MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STEP_PREAMBLE, STEP_TRACK,
-                        TIME_MASK, TRACK_HOLD,
+                        MIN_LEVEL_COUNT, REL_SHIFT, RESET_SHIFT_MAX, SET_PARAM, SET_TIME, STAGE_LEAD, STEP_PREAMBLE,
+                        STEP_TRACK, TIME_MASK, TRACK_HOLD,
                         VALID_LOW_AFTER_RESET, WRITE_ONU, RECORD_RULES, BlockModel, Snapshot, decay_count,
                         divide_toward_zero, lane_timings, pack_snapshot, sat, signed, simulate_lanes, symbol_error_rate,
                         update_record)
@@ -1533,6 +1533,60 @@ def case_short_segment():
     return case
 
 
+# Sections of map_chain: entries that a SET_TIME passes, lead of the entry behind them over the SET_TIME's time,
+# and whether that entry waits behind them before the SET_TIME
+CHAIN_SECTIONS = ((13, 16, False), (13, 17, False), (15, 16, True))
+
+
+def case_map_chain():
+    case = Case("map_chain", 131, "an entry sent with the least lead behind entries that a SET_TIME passes, and "
+                "entries behind a chain of overlapping entries")
+    case.start(1000)
+    case.idle(20)
+
+    # Pass many waiting entries by a SET_TIME in a gap
+    # The entries arrive during a burst of ONU 3 and start after it, 20 words apart. Valid falls before the first
+    # start, and the SET_TIME passes them all, so the entry behind them with a lead of 16 or 17 words starts on the
+    # default snapshot, not on the kernel that ONU 3 left in the loop. The last section sends that entry before the
+    # SET_TIME, 16 entries waiting, so the chain checks it against the SET_TIME's time.
+    for section, (passed, lead, waiting) in enumerate(CHAIN_SECTIONS):
+        start_word, start = case.burst(3, 40)
+        first = (start + 40 + 2) & TIME_MASK
+        for k in range(passed):
+            case.burst_entry(start_word + 2 + 2 * k, 100 + k, 16, first + 20 * k)
+        case.idle(2)
+        time = (first + 20 * passed + 100) & TIME_MASK
+        due = case.word + 8
+        onu = (7, 12, 33)[section]
+        if waiting:
+            case.burst_entry(due - 4, onu, 40, time + lead)
+        case.gap(40, time, due=due)
+        if not waiting:
+            case.burst_entry(due + 2, onu, 40, time + lead)
+        case.idle(lead)
+        case.burst(onu, 40, entry=False)
+        case.idle(20)
+
+    # Drop the entry behind a chain of overlapping entries when it can no longer be staged
+    # A 16-word burst of ONU 1 is followed by entries inside it and an entry of ONU 2 at its end. The chain checks
+    # one entry a cycle while the burst's words are read. Behind ten, the entry of ONU 2 is checked at word 11 with
+    # exactly five words left, and runs. Behind eleven, it has four, and is dropped on its check.
+    for overlapping in (10, 11):
+        start = case.time + 80
+        case.burst_entry(case.word, 1, 16, start)
+        for k in range(overlapping):
+            case.burst_entry(case.word + 2 + 2 * k, 44, 16, start + 1 + k)
+        case.burst_entry(case.word + 2 + 2 * overlapping, 2, 40, start + 16)
+        case.idle(80)
+        case.burst(1, 16, entry=False)
+        if overlapping <= 10:
+            case.burst(2, 40, entry=False)
+        else:
+            case.idle(40)
+        case.idle(20)
+    return case
+
+
 CASES = (case_workload, case_back_to_back, case_config_race, case_map_errors, case_saturation, case_resets,
          case_phases, case_stats, case_reset_cycles, case_lanes_apart, case_slicer_carry, case_reset_edges,
          case_core_reset_ignore)
@@ -1542,13 +1596,13 @@ RULE_CASES = {"three_quarters": (case_record_decay, case_slicer_ends, case_store
                                   case_swap_clear, case_swap_write, case_ignore_period, case_level_order,
                                   case_hold_store, case_hold_zero, case_hold_params, case_hold_resets,
                                   case_hold_clamp, case_map_passed, case_map_back_to_back, case_map_wrap,
-                                  case_lane_reset_stale, case_short_segment)}
+                                  case_lane_reset_stale, case_short_segment, case_map_chain)}
 
 # Cases of release 2.2's TRACK_HOLD
 HOLD_CASES = (case_hold_store, case_hold_zero, case_hold_params, case_hold_resets, case_hold_clamp)
 
 # Cases of the burst map's time order and of lost segments
-MAP_CASES = (case_map_passed, case_map_back_to_back, case_map_wrap)
+MAP_CASES = (case_map_passed, case_map_back_to_back, case_map_wrap, case_map_chain)
 SEGMENT_CASES = (case_lane_reset_stale, case_short_segment)
 
 # Cases whose record rule the generator checks
@@ -1759,6 +1813,10 @@ class FaultVariant(BlockModel):
         super().__init__(*arguments, **options)
         if self.fault == "no late drop":
             self.late_drops = False
+        if self.fault == "no stage lead":
+            self.stage_lead = None
+        if self.fault == "stage lead of 6":
+            self.stage_lead = STAGE_LEAD + 1
         if self.fault == "no lane still":
             self.lane_still_cycles = None
             self.gap_reads = True
@@ -2006,12 +2064,15 @@ CASE_FAULTS = {
                    ("hold late", "a hold that starts one word after word P"),
                    ("held clamp flags", "held words whose dropped updates still set the saturation flag"),
                    ("release 2.1", "release 2.1, which drops a SET_PARAM of number 5")),
-    "map_passed": (("no late drop", "a next entry that a word past its start does not drop"),
-                   ("reference after the word", "a next-entry check against the time after the start or the "
-                    "dropping word")),
+    "map_passed": (("no late drop", "a next entry that a SET_TIME or a word past its start does not drop"),),
     "map_back_to_back": (("reference after the word", "a next-entry check against the time after the start or the "
                           "dropping word"),),
     "map_wrap": (("unsigned compares", "times compared as unsigned numbers"),),
+    "map_chain": (("no late drop", "a next entry that a SET_TIME passes and no word drops"),
+                  ("reference after the word", "a next-entry check against the time after the start or the "
+                   "dropping word"),
+                  ("no stage lead", "an entry kept behind a chain with too few words left to be staged"),
+                  ("stage lead of 6", "an entry dropped behind a chain with five words left")),
     "lane_reset_stale": (("no lane still", "a core without LANE_STILL"),),
     "short_segment": (("no lane still", "a core without LANE_STILL, which reads through the gap behind a lost "
                        "segment"),),

@@ -65,6 +65,7 @@ module burst_ctrl #(
     localparam logic [7:0] PARAM_LAST = 8'd5;
     localparam logic [15:0] MIN_BURST = 16'd16;
     localparam logic [31:0] MIN_LEAD = 32'd16;
+    localparam logic [31:0] STAGE_LEAD = 32'd5;
 
     // Default snapshot
     // Thresholds -192, 0 and 192, offset 0, means -288, -96, 96 and 288, and h_1 of 1.0.
@@ -386,10 +387,12 @@ module burst_ctrl #(
     logic        promoting;
     logic [31:0] lead_gap;
     logic [31:0] end_gap;
+    logic [31:0] stage_gap;
 
     // Take the reference time of the next check
-    // At a swap or a late drop it is the time of the word in stage 0. Outside
-    // a chain of drops it is the time of the next word read.
+    // At a swap or a late drop it is the time of the word in stage 0, or of
+    // the next word read if none is there. Outside a chain of drops it is the
+    // time of the next word read.
     assign promoting = (next_valid && !next_checked) || (!next_valid && queue_count != 5'd0);
 
     always_ff @(posedge clk) begin
@@ -402,14 +405,21 @@ module burst_ctrl #(
 
     // Drop an entry that starts too soon or inside the running burst
     // Times compare in serial-number order, so a start lies before a time
-    // when bit 31 of their wrapped difference is set.
+    // when bit 31 of their wrapped difference is set. The stage gap drops an
+    // entry that its prefetch could not stage before its start, which only a
+    // chain of drops while words are read can leave; staging takes at most
+    // five cycles after the check, one of them lost to a waiting write.
     assign lead_gap = next_start - promote_time - MIN_LEAD;
     assign end_gap = next_start - run_end;
-    assign next_drop = lead_gap[31] || (run_active && end_gap[31]);
+    assign stage_gap = next_start - word_time - STAGE_LEAD;
+    assign next_drop = lead_gap[31] || (run_active && end_gap[31]) || stage_gap[31];
     assign next_keep = next_valid && !next_checked && !next_drop;
 
-    // Drop a checked entry late at a word at or past its start
-    assign late_drop = stage0_valid && next_valid && next_checked && start_reached && !swap;
+    // Drop a checked entry late once the time passes its start
+    // A passed start drops it with or without a word, so a SET_TIME in a gap
+    // clears the passed entries before the first word is read. A word at the
+    // start itself drops it only when it is not staged.
+    assign late_drop = next_valid && next_checked && start_reached && (stage0_valid || !time_match) && !swap;
 
     assign queue_pop = queue_count != 5'd0
                        && (!next_valid || swap || (!next_checked && next_drop) || late_drop);
@@ -573,7 +583,13 @@ module burst_ctrl #(
 
     logic [6:0] burst_history;
 
+    logic staged_next;
+
     // Clock the loop while a burst word is in stages 2 to 9 or a swap comes
+    // An entry whose fetch lands now is staged in the next cycle, and its swap
+    // may come then.
+    assign staged_next = next_valid && next_checked && (next_staged || fetch_landing);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             burst_history <= '0;
@@ -581,7 +597,7 @@ module burst_ctrl #(
         end else begin
             burst_history <= {burst_history[5:0], word_in_burst};
             clock_enable <= word_in_burst || |burst_history
-                            || (match_next && next_ready);
+                            || (match_next && staged_next);
         end
     end
 
