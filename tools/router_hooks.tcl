@@ -26,3 +26,8 @@ proc check_route_wiring {} {
 proc missed_hold_options {} {
     return {-hold_missed_only}
 }
+
+# Let the repairs give slack beyond their target to area, or keep it
+proc spend_slack_on_area {on} {
+    set_opt_config -spend_slack $on
+}

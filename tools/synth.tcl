@@ -30,8 +30,11 @@ if {[llength $clock_gates]} {
 # Constrain
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Map
-synthesize
+# Map, paying less for a clock that is missed
+# The cell area goal binds and the layout repairs close the clock, so area
+# counts first. With the balanced goal the netlist moved by 1.8% of its area
+# with a change of a few gates, as the clock came within reach or not.
+synthesize -goal area
 
 # Write the netlist and reports
 write_netlist $results/synth.v
