@@ -4,6 +4,7 @@ source flow/lib/stage.tcl
 source flow/lib/threshold.tcl
 source $::env(ROUTER_HOOKS)
 load_stage_corners final
+spend_slack_on_area 0
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Time on the sign-off parasitics

@@ -1,10 +1,16 @@
 # BMRX placement
 
 source flow/lib/stage.tcl
+source $::env(ROUTER_HOOKS)
 load_stage grid
 
 # Hold the units to their regions
 source flow/bmrx/regions.tcl
+
+# Spend slack beyond the target on area
+# The setting stays in the database, so the clock tree and global route
+# repairs spend it too, and the ECO takes it back.
+spend_slack_on_area 1
 
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
