@@ -297,14 +297,15 @@ skid-proof: formal/skid_entry.sby formal/skid_entry_check.sv formal/clock_gate_c
 # The statistics unit holds the store record in staging from the swap S to
 # the store at S + 2 and keeps writes off it in S + 1. The proof shows that
 # the controller stores exactly at S + 2, lands nothing in S + 1 and starts
-# no burst on the held record, with every input free and the clock gates'
-# latches kept.
+# no burst on the held record, and that every swap opens the loop's clock
+# gate, with every input free and the clock gates' latches kept.
 .PHONY: store-proof store-proof-test
 store-proof: formal/store_window.sby formal/store_window_check.sv formal/store_window_top.v formal/clock_gate_cell.sv $(PROOF_RTL)
 	@mkdir -p $(PROOF_DIR)
 	cd formal && sby -f -d ../$(PROOF_DIR)/store_window store_window.sby > ../$(PROOF_DIR)/store_window.log 2>&1; status=$$?; tail -3 ../$(PROOF_DIR)/store_window.log; exit $$status
 
-# See the covers reached and the proof fail on a planted late store
+# See the covers reached and the proof fail on a planted late store, or on
+# another planted fault of the burst controller named by STORE_FAULT
 STORE_FAULT ?= formal/store_late.patch
 store_fault_dir = $(PROOF_DIR)/store_fault
 store-proof-test: formal/store_window.sby formal/store_window_cover.sby formal/store_window_check.sv formal/store_window_top.v formal/clock_gate_cell.sv $(PROOF_RTL) $(STORE_FAULT)

@@ -6,11 +6,14 @@
 // controller stores exactly at S + 2, lands no record in S + 1, where the
 // hold would drop it, and starts no burst before staging was written again
 // after the hold. The proof keeps the clock gates' latches, since four of the
-// controller's five gated banks feed these signals.
+// controller's five gated banks feed these signals. It also shows that every
+// swap finds the loop's clock gate open, whatever cycle its entry was staged
+// in, since the hub loads the burst's kernel only through that gate.
 module store_window_check (
     input logic clk,
     input logic reset_n,
     input logic swap,
+    input logic clock_enable,
     input logic record_load,
     input logic record_clear,
     input logic record_store,
@@ -49,6 +52,8 @@ module store_window_check (
             if (swap_before) assert (!record_load);
             // A burst starts only on a record written after the hold
             if (swap) assert (written);
+            // A swap opens the loop's clock gate
+            if (swap) assert (clock_enable);
             // Induction strengthening
             if (next_staged) assert (written);
             // Reached from reset, so that the proof is not vacuous
@@ -63,6 +68,7 @@ bind burst_ctrl store_window_check u_store_window_check (
     .clk          (clk),
     .reset_n      (reset_n),
     .swap         (swap),
+    .clock_enable (clock_enable),
     .record_load  (record_load),
     .record_clear (record_clear),
     .record_store (record_store),

@@ -1537,6 +1537,11 @@ def case_short_segment():
 # and whether that entry waits behind them before the SET_TIME
 CHAIN_SECTIONS = ((13, 16, False), (13, 17, False), (15, 16, True))
 
+# Words from the start of a 16-word burst to the due word of a WRITE_ONU whose last word meets the prefetch of the
+# entry behind ten drops, over the lane phases, and the idle ONU that it writes
+CHAIN_WRITE_OFFSETS = range(2, 14)
+CHAIN_WRITE_ONU = 250
+
 
 def case_map_chain():
     case = Case("map_chain", 131, "an entry sent with the least lead behind entries that a SET_TIME passes, and "
@@ -1583,6 +1588,22 @@ def case_map_chain():
             case.burst(2, 40, entry=False)
         else:
             case.idle(40)
+        case.idle(20)
+
+    # Stage the entry behind ten drops in the cycle before its start
+    # A WRITE_ONU of an idle ONU takes the SRAM in the cycle of the entry's prefetch, so the fetch lands one cycle
+    # later than above, in the cycle before the start word, the latest that STAGE_LEAD allows. The cycle of the
+    # write's last word after the start depends on the lane phases, so the write moves by a word in each section.
+    for offset in CHAIN_WRITE_OFFSETS:
+        start = case.time + 80
+        case.burst_entry(case.word, 1, 16, start)
+        for k in range(10):
+            case.burst_entry(case.word + 2 + 2 * k, 44, 16, start + 1 + k)
+        case.burst_entry(case.word + 22, 2, 40, start + 16)
+        case.idle(80)
+        case.write_onu(case.word + offset, CHAIN_WRITE_ONU, [0] * 8)
+        case.burst(1, 16, entry=False)
+        case.burst(2, 40, entry=False)
         case.idle(20)
     return case
 

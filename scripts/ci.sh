@@ -39,9 +39,11 @@ step reset_x make reset-x-check
 # Prove the skid entry property of the burst controller
 step skid_proof make skid-proof
 
-# Prove the store window of the burst controller, and see the proof fail on a planted late store
+# Prove the store window of the burst controller, and see the proof fail on a planted late store and on a swap whose
+# clock gate opens late
 step store_proof make store-proof
 step store_proof_test make store-proof-test
+step store_proof_gate_test make store-proof-test STORE_FAULT=tests/faults/swap_gate_late.patch PROOF_DIR=build/proof_gate
 
 # Prove the level engine's region sums, and see the proof fail on a planted boundary
 step level_proof make level-proof

@@ -160,6 +160,22 @@ fails = "bench"
 patch = "tests/faults/late_drop_missing.patch"
 fails = "bench"
 
+# A passed next entry dropped only at a word, as release 2.3 did
+[[fault]]
+patch = "tests/faults/passed_drop_word.patch"
+fails = "bench"
+
+# No STAGE_LEAD in the next-entry check
+[[fault]]
+patch = "tests/faults/stage_lead_missing.patch"
+fails = "bench"
+
+# tests/faults/swap_gate_late.patch, the loop's clock gate of release 2.3, is
+# not listed. It shows at the ports only for an entry staged in the cycle
+# before its start with no burst in the loop, which no input within the MAC
+# rules makes, so the bench passes it and the store window proof fails it
+# (tests/README.rst, The case of the entries behind a chain of drops).
+
 # No discard of a still lane's head while unaligned
 [[fault]]
 patch = "tests/faults/lane_still_missing.patch"
