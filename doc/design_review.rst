@@ -557,8 +557,8 @@ Release 2.3 changes the plan of the burst map and of the lane alignment
 (the Burst map and time and the Lane capture and alignment sections of the
 Witherod-BMRX specification). Findings R1 to R6 came from a reading of the
 changed plan after the RTL was mended, with benches of the burst controller
-alone in the simulator. Each fix is a change of the documents. The RTL and
-the layout of release 2.3 were not changed for them.
+alone in the simulator. Each fix of release 2.3 is a change of the
+documents, and release 2.4 mends R1 in the RTL too.
 
 .. list-table::
    :header-rows: 1
@@ -574,11 +574,12 @@ the layout of release 2.3 were not changed for them.
        entry behind them, at 116, is then staged after its start and dropped
        late, with no ``SET_TIME`` and no loss of alignment.
      - high
-     - The MAC rules now ask for entries without overlap, so no chain forms
-       at a burst's start, and the specification names the long chain as a
-       cause of a late drop.
-     - a bench of the burst controller alone, with 11 and 12
-       drops. No case of the project's bench.
+     - The MAC rules ask for entries without overlap, so no chain forms at a
+       burst's start. From release 2.4 the check of an entry also takes
+       ``STAGE_LEAD``, so behind eleven or more drops while words are read
+       the entry is dropped on its check, and every kept entry starts on its
+       own state.
+     - the case ``map_chain``, with 10 and 11 drops at a start
    * - R2
      - After a core reset, a ``BURST`` at 0x90001000 and then a ``SET_TIME``
        of 0x90000000, both while valid is low. The entry is checked against

@@ -292,12 +292,20 @@ Where requests meet
      - ``cfg_ready`` falls until the SRAM is free, at most four cycles
    * - a ``BURST`` entry with L below 16, or finding 16 entries waiting
      - dropped on arrival
-   * - an entry whose start lies before its reference time plus 16, or
-       before the end of the running burst, when it becomes the next entry
-       (the Burst map and time section of the Witherod-BMRX specification)
-     - dropped
-   * - a word at or past the next entry's start, read before its burst has
-       started, after ``SET_TIME`` or a loss of alignment
+   * - an entry whose start lies before its reference time plus 16, before
+       the end of the running burst, or before the time of the next word read
+       plus 5, when it becomes the next entry (the Burst map and time section
+       of the Witherod-BMRX specification)
+     - dropped. Every entry that is kept starts at its start word with its
+       own state, however many entries were dropped before it.
+   * - a ``SET_TIME`` that brings the time of the next word read past the
+       next entry's start
+     - the entry is dropped in the next cycle, whether or not a word is
+       read, and the entries behind it are checked against that time, one a
+       cycle
+   * - a word at the next entry's start, read before the entry is staged,
+       after a ``SET_TIME`` that brought the time close to its start in the
+       cycles after its check
      - the entry is dropped at that word, and the entry behind it is checked
        against that word's time
    * - a ``SET_TIME`` while the core reads that brings the next entry's

@@ -271,9 +271,10 @@ takes this order, so the burst map works across the wrap of the word time.
 
 Entries are taken in the order they arrive. The entry that follows the
 running burst is the next entry. When an entry becomes the next entry, it is
-dropped if its start lies before R + 16 (``MIN_LEAD``), or before the end of
-the running burst, which is that burst's start plus its length. R is the
-reference time of the check:
+checked and dropped if its start lies before R + 16 (``MIN_LEAD``), before
+the end of the running burst, which is that burst's start plus its length,
+or before T + 5 (``STAGE_LEAD``), where T is the time of the next word read
+in the cycle of the check. R is the reference time of the check:
 
 .. list-table::
    :header-rows: 1
@@ -286,19 +287,37 @@ reference time of the check:
    * - at the start of a burst
      - the time of that burst's word 0
    * - after a late drop of the entry before it
-     - the time of the word that dropped it
+     - the time of the next word read when that entry was dropped
    * - after any other drop of the entry before it
      - the R of that entry's check
 
 So an entry that starts right after a burst of 16 words is kept, and so is
-every entry that the MAC sends by the integration notes' rules. The next
-entry is also dropped late, when a word at or past its start is read before
-its burst has started. That happens after a ``SET_TIME`` that passes a
-waiting entry, or behind a long chain of drops while words are read, since
-a chain drops one entry a cycle and the entry after it may then be staged
-too late. Entries that do not overlap make no chain at a burst's start. An entry with L below 16 (``MIN_BURST``) is dropped on arrival, as
-is an entry that finds 16 entries waiting, the next entry included. A dropped
-entry produces no output.
+every entry that the MAC sends by the integration notes' rules. An entry with
+L below 16 (``MIN_BURST``) is dropped on arrival, as is an entry that finds
+16 entries waiting, the next entry included. A dropped entry produces no
+output.
+
+The check takes one entry a cycle, and a chain of drops holds R. A kept
+entry's snapshot is staged at most five cycles after its check, one of them
+lost to a waiting write, so ``STAGE_LEAD`` keeps only entries that are
+staged before their start word, and every kept entry starts with its own
+state, however many entries were dropped before it. The bound can drop an
+entry only behind a chain of eleven or more drops while words are read.
+Entries that overlap make such a chain at a burst's start, and so does a
+``SET_TIME`` while the core reads.
+
+The next entry is also dropped late, once the time of the next word read
+lies past its start, whether or not a word is read. That happens after a
+``SET_TIME`` that passes it, and the entries behind it are then checked one a
+cycle from the cycle after the ``SET_TIME``. Since the MAC sends
+``SET_TIME`` only while valid is low, and the core reads the first word of
+the next segment only once every lane holds two of its words behind the
+pointer synchronizers, at most eleven words are read before the last check
+of such a chain, so the entry behind it still has its five words, and the
+bound drops no entry that the MAC sends by its rules. A
+word at the start of a next entry that is not yet staged drops it too,
+which only a ``SET_TIME`` that brings the time within five words of the
+start of an entry checked in the cycles before can cause.
 
 Statistics
 ----------
