@@ -395,3 +395,42 @@ paths and the causes.
      - 0
      - 13,963
      - ``release_2_3.rst``
+   * - release 2.4's RTL, the flow of release 2.3
+     - GDS, ECO
+     - not run at sign-off
+     - not run at sign-off
+     - not run at sign-off
+     - 1 track after repair
+     - not run
+     - 14,198
+     - ``release_2_4.rst``
+   * - release 2.4's RTL, synthesis with a price on the period of 0.7% and
+       0.6% of area
+     - clock tree, and ECO repair
+     - -48.4 (the 0.6% run, ECO timing)
+     - -29,249
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - ``release_2_4.rst``
+   * - release 2.4's RTL, repairs spending slack on area, and synthesis aimed
+       at area alone
+     - GDS, each stopped before the ECO
+     - not run at sign-off
+     - not run at sign-off
+     - not run at sign-off
+     - 1 and 3 tracks after repair
+     - not run
+     - 14,067 and 14,063 before the ECO
+     - ``release_2_4.rst``
+   * - release 2.4's RTL, synthesis aimed at area and repairs spending slack
+       on area
+     - ECO, sign-off slack and electrical
+     - +1.4
+     - 0
+     - +4.0
+     - 0
+     - not run
+     - 13,986
+     - ``release_2_4.rst``

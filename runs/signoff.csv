@@ -1,20 +1,20 @@
 name,figure,value
 bmrx,bench_cycles,3979
 bmrx,bench_symbols_per_cycle,9
-bmrx,cell_area_um2,13962.5
+bmrx,cell_area_um2,13986.1
 bmrx,core_area_um2,23164.4
 bmrx,die_area_um2,34565.4
 bmrx,excepted_endpoints,1260
 bmrx,exceptions,14
-bmrx,hold_slack_ns,0.003594
-bmrx,logic_power_mw,43.2818
+bmrx,hold_slack_ns,0.004006
+bmrx,logic_power_mw,42.9576
 bmrx,max_delays_ns,0.72338
 bmrx,period_ns,0.72338
-bmrx,power_mw,80.8627
-bmrx,setup_slack_ns,0.001641
-bmrx,synth_cells,85404
+bmrx,power_mw,80.5385
+bmrx,setup_slack_ns,0.001369
+bmrx,synth_cells,86838
 bmrx,timed_endpoints,51570
-bmrx,wire_length_um,607822
+bmrx,wire_length_um,611591
 bmrx_track_hold,bench_cycles,3979
 bmrx_track_hold,bench_symbols_per_cycle,9
 bmrx_track_hold,cell_area_um2,13889.1
