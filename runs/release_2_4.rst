@@ -117,3 +117,145 @@ The ECO of run I sized 247 cells and gave 10 ``reliability`` registers of
 the slicers the SLVT flop of their kind. It has 40 um2 more hold delay cells
 than release 2.3, 1,259 against 841, which the repairs of the placement
 and clock tree stages add when they spend slack.
+
+Sign-off record
+---------------
+
+The whole sign-off of run I's ECO layout ran with ``--record`` in a working
+tree of commit ecb620b and gave SIGNOFF PASS, with the lock not compared in
+that tree. Its figures replace release 2.3's in ``runs/signoff.csv``.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran once in a fresh clone of commit c0d8def, next to the
+locked limits, with an empty ``build/``, the flow on eight cores while CI
+and DRC seeds ran on the others. It built release 2.4 from synthesis to GDS
+with the spare cells, extracted it with the sign-off command, ran the timing
+ECO on that extraction and the whole sign-off of ``signoff/bmrx.toml`` on
+the ECO layout, then the project's own checks, the skid entry and store
+window proofs, the equivalence proof, the lane report, the hand-off views,
+the pin and spare tables, the abstract check and the picture. Every step passed, and make ended with exit 0 after
+94.7 minutes.
+
+The ECO DEF (SHA-256 ``926fff948128``) equals run I's, whose figures
+``runs/signoff.csv`` records, so the ``record`` check compared every main
+figure and passed (18 of 18). The lock check compared the limits with the
+locked copy and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - Clocks and lane capture (``make checks``)
+     - 30 passed. Insertion 360.0 ps (SS) and 228.1 ps (FF), skew 57.1 ps
+       (SS) and 41.2 ps (FF), over 11,904 registers and 12 macro pins
+   * - Utilization and SLVT (``make checks``)
+     - 3 passed. 68.2% of the core, SLVT 25.0% of cells
+   * - Spares (``make check-spares``)
+     - 6 passed. 51 groups of 13 cells on the 20 um grid, none used
+   * - Floorplan and scan on the placed layout
+     - 53 passed
+   * - Scan shift through the ECO netlist
+     - 11 chains, no miss. 12,429 scan flops on the chains, and the 102
+       spare flops on none
+   * - Four-state reset run
+     - 7 outputs known and the decision stream idle
+   * - Skid entry and store window proofs
+     - both proved by k-induction on the burst controller of release 2.4
+   * - Equivalence of the ECO netlist with the RTL
+     - equivalent
+   * - Abstract against release 1.2's
+     - 0 differences in the outline and 191 pins
+   * - Hand-off views read back against flat timing
+     - the models up to 6.9 ps optimistic at the lane pins and 18.2 ps at
+       ``dec_*``
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  structure    6 of 6 items passed, 106 s
+   PASS  macros       7 of 7 items passed, 145 s
+   PASS  bench        18 of 18 items passed, 151 s
+   PASS  crossings    6 of 6 items passed, 310 s
+   PASS  coverage     3 of 3 items passed, 336 s
+   PASS  equiv        6 of 6 items passed, 468 s
+   PASS  parasitics   3 of 3 items passed, 622 s
+   PASS  electrical   13 of 13 items passed, 623 s
+   PASS  slack        36 of 36 items passed, 642 s
+   PASS  corners      11 of 11 items passed, 673 s
+   PASS  lvs          7 of 7 items passed, 861 s
+   PASS  gatesim      24 of 24 items passed, 1289 s
+   PASS  power        6 of 6 items passed, 1410 s
+   PASS  rtl          7 of 7 items passed, 1690 s
+   PASS  routing      5 of 5 items passed, 1782 s
+   PASS  ir           2 of 2 items passed, 1845 s
+   PASS  drc          3 of 3 items passed, 1937 s
+   PASS  mutants      2 of 2 items passed, 1971 s
+   PASS  exceptions   3 of 3 items passed, 2138 s
+   PASS  clocks       28 of 28 items passed, 2138 s
+   PASS  constrained  19 of 19 items passed, 2138 s
+   PASS  sdc          25 of 25 items passed, 2138 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 350 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bmrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The figures of the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.4
+   * - Setup, func SS and shift SS
+     - +1.4 ps, +135.9 ps
+   * - Hold, shift FF and func FF
+     - +4.0 ps, +10.4 ps
+   * - Cell area, placed cells
+     - 13,986.1 um2, 99,675
+   * - Power, SRAM, the rest
+     - 80.54 mW, 37.58 mW, 42.96 mW
+   * - Static IR drop, VDD and VSS
+     - 1.63%, 1.01%
+   * - Port registers against the mean ``core_clk`` arrival
+     - 27.2 ps at ``skid_word`` of the burst controller (SS)
+   * - Coverage, lines and branches
+     - 99.6%, 99.4%
+   * - Mutants, all and control
+     - 93.3% (28 of 30), 75% (15 of 20), the seven survivors of release 2.3
+   * - Planted faults
+     - 17 of 17 fail the bench
+
+Release run
+-----------
+
+``signoff run signoff/bmrx.toml -D layout=eco --release`` ran on the clean
+run's layout, on seven cores once the clean run had ended, and gave SIGNOFF
+PASS (30 checks) in 47.7 minutes. The release bars allow no open item and no
+extra bench, and ``signoff/pending`` is empty.
+
+CI
+--
+
+``.ci/run`` ran in a fresh clone of commit ecb620b with an empty ``HOME``,
+on seven cores while the recorded sign-off run held the other eight. All 20
+steps passed in 2,499 s. The commits after ecb620b change the sign-off
+record, run records and documents, none of which CI reads.
+
+DRC seeds
+---------
+
+``signoff run signoff/bmrx.toml -D layout=eco --only drc --seed N`` ran on
+run I's ECO layout, the same DEF as the clean run's, for the seeds 1 to 4,
+each on 74 of the 368 windows. Every run passed with no marker beyond a
+stock block. Seed 0 is the clean run's own draw.
